@@ -1,0 +1,190 @@
+========================
+bazaar-vpt design review
+========================
+
+The plan was reviewed against the block specification before design work
+began, by working concrete cases through it and recomputing its budgets. The
+DR rows come from the first version of the plan and the SR rows from a second
+review of the revised plan. Every fix below is in the plan and the interface
+specification, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - At level 1, quads at x = 0 and x = 128 (y = 0) are on one page but got
+       one address and one region bit, because the in-page position used raw
+       x and y.
+     - serious
+     - The position inside a page is in texels of the level (u, v), for both
+       the address and the region.
+     - Bench run ``levels``, with the scoreboard's address and mask check
+   * - DR-02
+     - Two banks miss in one clock and only one allocates. The late stall lets
+       the other reach S8 with no entry, no request and no list. A full table
+       has the same hole.
+     - serious
+     - Each bank keeps one reserved free entry and allocates at most one a
+       clock. A bank without a reservation holds possible misses out of S7,
+       and S7 can hold its own lookup.
+     - Pipeline model (two banks missing in one clock, full table). Bench
+       runs ``miss_order`` and ``table_full``
+   * - DR-03
+     - A lookup of a page, held behind a late stall, misses the entry that
+       was allocated for the same page while it waited, and allocates a
+       second one. Two requests and two lists follow.
+     - serious
+     - The miss check is per bank. S7 compares with the entry its bank
+       allocated in the previous clock and repeats the compare every clock it
+       is held.
+     - Pipeline model (stall held for many clocks). Bench run
+       ``backpressure``, with an assertion of one live entry per page
+   * - DR-04
+     - An entry is freed while one of its quads is still in S8, and its reuse
+       gives that quad another page's physical page. A newer hit can also
+       pass the last replayed quad.
+     - serious
+     - Each entry counts its quads until they leave or are dropped, and is
+       freed only at zero after the fill.
+     - Pipeline model. Bench runs ``backpressure`` and ``random`` (per-page
+       order and addresses)
+   * - DR-05
+     - A page that every lane keeps streaming stays on the replay path at one
+       quad a clock, so its 4,096 quads take about 4,000 clocks instead of
+       512.
+     - serious
+     - No quad joins an entry after its fill. Later lookups wait in S7 until
+       the entry has drained, at most 64 quads, and then hit.
+     - Bench run ``hot_page``, figure ``hot_page_throughput_pct`` of at
+       least 80
+   * - DR-06
+     - Eight pages of one transfer with physical pages all 3 mod 16 send
+       eight marks to dirty bank 3 in one clock. The bank writes one and a
+       two-entry queue loses the rest without a stall.
+     - serious
+     - Marks pass a merging buffer of 2L pages for each half of the dirty
+       banks, marks to one page are ORed, each bank writes once a clock and
+       the buffer holds the output when it is nearly full.
+     - Bench run ``dirty``, with scans checked against the reference masks
+   * - DR-07
+     - With toggle crossings, a fabric reset looks like a commit and the core
+       captures the default bases. A core reset after an even number of
+       commits never reloads, and after an odd number repeats the last
+       command.
+     - serious
+     - Four-phase handshakes, idle in reset at both ends. Each side
+       synchronizes the other's reset and ignores the handshakes during it,
+       and the core requests its own reload.
+     - Bench runs ``fabric_reset`` and ``core_reset``
+   * - DR-08
+     - A core reset drops color writes in flight, since ``pt_in`` has no
+       ready. Ready flops with a synchronous reset still show 1 on the edge
+       after the reset pin falls, so a transfer and a fill complete and are
+       lost. The first AHB write after the fabric reset meets a slave still
+       held by a synchronizer and is lost with OKAY.
+     - serious
+     - The pass-through has no reset. The synchronized core reset gates
+       ``rq_ready`` and ``l2_fill_ready`` directly. ``ahb_hresetn`` is
+       released synchronously by the system and used as it is.
+     - Bench runs ``core_reset`` and ``fabric_reset``
+   * - DR-09
+     - Slicing the macros left 9.28 um bank channels and 4.64 um dirty
+       channels. The stock tap step places no taps below 14 um, and the
+       channels had no room for pin logic and SRAM hold buffers.
+     - serious
+     - The banks form a central cluster and the dirty banks two columns, in
+       MY/R0 pairs on shared channels. Channels with cells are at least
+       14 um or are tapped by our own script, and hold buffers are in the
+       cell budget.
+     - Early sign-off tap check on the placed design, the floorplan check,
+       and the hold-buffer count in ``runs/``
+   * - DR-10
+     - ``scan_en`` at 0 in ``func`` and 1 in ``shift`` by case analysis holds
+       one value in every mode, which the sign-off SDC check rejects.
+     - serious
+     - In ``shift`` only ``scan_mode`` is set by case analysis, and
+       ``scan_en`` is a timed input at the shift clock.
+     - Early sign-off in both modes on the scanned netlist, and the
+       ``shift`` sign-off
+   * - DR-11
+     - The locked limit of 160,000 cells allows a netlist larger than the
+       110,000 cells that one sign-off run fits on our machine.
+     - serious, disputed
+     - No change to the limit, which is a ceiling at twice the plan because
+       synthesis settings alone move the count by half. CI fails instead when
+       synthesis gives more than 110,000 cells.
+     - CI cell-count check, and the count of every synthesis in ``runs/``
+   * - DR-12
+     - A staging write in the clock after ``COMMIT`` changes the set that the
+       core is capturing.
+     - minor
+     - The first fix made staging writes wait during a commit. SR-4 replaces
+       it, since the core now captures a committed copy that stays still, so
+       staging writes no longer wait.
+     - Bench run ``commands``, in which a staging write right after
+       ``COMMIT`` must not reach the core
+   * - DR-13
+     - The plan counted 27 SRAM clock pins, but the 19 register files have a
+       read and a write clock each, which makes 46.
+     - minor
+     - Corrected in the plan.
+     - Clock tree report in ``runs/``
+   * - SR-1
+     - Two pages share a bank word and both miss. The second fill overwrites
+       the word, and a lookup that waited on the first page's entry takes the
+       other page's translation from it.
+     - serious
+     - The miss entry keeps its fill's physical page and residency. Replayed
+       quads and waiting lookups take them from the entry, which is freed
+       only after the last of them.
+     - Pipeline model. Bench run ``miss_order`` with the shared-word pair of
+       the interface specification, Example
+   * - SR-2
+     - The reset synchronizer asserted at once, so the reset reached flops
+       between two edges and could tear an SRAM or register write in that
+       clock.
+     - serious
+     - Both edges of ``core_rst_n`` are synchronized by two plain flops, and
+       their output is an ordinary synchronous reset, bypassed in
+       ``scan_mode``.
+     - Bench run ``core_reset`` (reset pin changed at several phases in
+       mid-traffic), and the sign-off crossing check
+   * - SR-3
+     - A dirty scan started while quads were still inside could miss the
+       marks of quads that left after their page was passed, and a mark
+       posted at S8 could count a quad that never left.
+     - serious
+     - A quad posts its mark when it leaves. The scan closes the input,
+       waits until every quad has left and no miss is live, and empties the
+       merging buffers before it walks.
+     - Bench run ``dirty`` (scan requested during traffic)
+   * - SR-4
+     - After a core reset the core reloaded the staging copy and took values
+       that software had written but not committed.
+     - serious
+     - The fabric makes a committed copy at each ``COMMIT`` and the core
+       reloads only that copy.
+     - Bench runs ``core_reset`` (uncommitted staging writes before the
+       reset) and ``commands``
+   * - SR-5
+     - A fabric reset during a commit cleared the staging copy while the core
+       was capturing it, and the core took a mixture of old and default
+       values.
+     - serious
+     - The staging and committed copies clear only after the commit
+       acknowledge is low and four fabric clocks have passed, and AHB
+       transfers wait until then.
+     - Bench run ``fabric_reset`` (reset during a commit)
+   * - SR-6
+     - A negative bias could map two positions at different distances onto
+       one page.
+     - serious
+     - The bias is unsigned, 0 to 15, so the level sum only grows and the
+       clamp at 15 is the only one.
+     - Bench run ``levels`` (every bias)
