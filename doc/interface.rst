@@ -675,6 +675,8 @@ is refused and counted in ``CNT_REFUSED``. Invalidate closes the input, waits
 until the core is idle, writes the 256 words of all eight page-entry banks
 invalid and reopens the input. It leaves the dirty masks alone. A commit that
 reaches the core during a scan or an invalidate is carried out after it.
+When a commit and a command reach the core in the same clock, the commit is
+taken and the command is refused.
 
 ``SNAPSHOT`` with bit 0 set makes the core copy its five counters at one
 instant. The fabric then copies them into the counter registers that AHB
@@ -690,8 +692,13 @@ The slave holds ``ahb_hreadyout`` low in these cases only:
   complete,
 * a write to ``COMMAND`` or ``SNAPSHOT`` while the previous one of its kind
   is in flight, until it is complete,
+* a write to ``COMMAND`` or ``SNAPSHOT`` while the core is in reset or in
+  the first 32 clocks of its init sweep,
 * every transfer after a fabric reset until the delayed clear has happened
   (see Resets).
+
+The wait does not look at the write data, so a ``COMMIT`` write with bit 0
+clear also waits behind a commit in flight.
 
 Note that a commit is complete only when the core is idle, which needs every
 outstanding fill to return and ``tw_ready`` to be high, so the second
@@ -731,9 +738,12 @@ address use the committed set. A fill taken in the first clock
 ``l2_fill_ready`` is high is counted as unexpected, because no request has
 been sent since the reset. A scan right after the reset sends the single zero
 beat. A commit written during the core reset has already updated the committed
-copy, so the core takes the new set with its reload. A command or snapshot written during the core reset is not carried
-out, and its busy bit clears. It is not counted, because the counters are
-held clear in reset.
+copy, so the core takes the new set with its reload. A write to ``COMMAND``
+or ``SNAPSHOT`` while the core is in reset, or in the first 32 clocks of its
+init sweep, waits until the core is back. The command then reaches the core
+during its sweep and is refused and counted, and the snapshot is carried out.
+A command or snapshot already in flight when the core reset starts is dropped,
+and is neither carried out nor counted.
 
 With ``scan_mode`` = 1 the synchronizer is bypassed and the core reset follows
 ``core_rst_n`` directly.
