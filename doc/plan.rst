@@ -439,6 +439,31 @@ replay lists and counts, fill writes and stalls. The models, what they leave
 out and their results are kept together under ``model/``, and every
 counterexample becomes a stimulus file in ``tests/cases/``.
 
+Both models pass. They settled these rules, which the RTL follows:
+
+* Every hold in S7 is predicted while the lookup is still in S6, because the
+  stall closes S6 one clock late. S6 raises the stall when its page matches a
+  filled entry with quads still out, when it matches nothing and its bank has
+  no reservation (or S7 is using it this clock), and when the quads that may
+  join next clock would not fit in the replay buffer.
+* The output stage raises the stall while it holds two transfers, not only
+  while ``tw_ready`` is low.
+* The bank word is read only when S5 moves to S6, and a frozen S6 keeps what
+  it read. The fill write uses the S5 slot in a frozen clock, and no lookup
+  joins the entry after that edge.
+* A miss-table match wins over a hit in the bank word, and a lookup that
+  matched a filled entry takes the entry's translation (second review, case 1).
+* A held lookup keeps its match and copies the translation once the entry is
+  filled. An entry is freed on the edge after a clock in which it is filled
+  and its count is zero, and a freed entry is reserved again one edge later at
+  the earliest.
+* L2 returns exactly one fill per request. A fill whose id names no waiting
+  entry is dropped and counted.
+
+The models leave out the front end before S5, residency and drops, the pair of
+entries in one fill, request back-pressure in the pipeline model, dirty marks
+and resets. The bench covers those.
+
 Verification
 ============
 
