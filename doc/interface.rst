@@ -713,12 +713,14 @@ transfer while the logic behind it is in reset.
 Core reset
 ----------
 
-``core_rst_n`` may change at any time. It passes two plain ``core_clk`` flops,
-whose output is the synchronous reset of the core, so the core enters reset
-two or three core clocks after the pin falls and leaves it two or three
-clocks after the pin rises. The pin must stay low for at least three core
-clocks. ``rq_ready`` and ``l2_fill_ready`` are gated by the synchronized
-reset and are low in every clock in which the core is in reset. A transfer
+``core_rst_n`` may change at any time. It passes two plain ``core_clk`` flops
+and then one more flop, whose output is the synchronous reset of the core, so
+the core enters reset three or four core clocks after the pin falls and
+leaves it three or four clocks after the pin rises. The pin must stay low for
+at least three core clocks. ``rq_ready`` and ``l2_fill_ready`` are closed by
+a flop of their own, loaded from the synchronizer on the same edge as the
+reset flop, so they are low in every clock in which the core is in reset and
+never wait for the reset tree. A transfer
 taken in the clocks between the pin falling and the core entering reset is
 lost with the rest of the core's contents.
 

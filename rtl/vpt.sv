@@ -68,6 +68,7 @@ module vpt
 );
 
   logic core_rst;
+  logic core_rst_next;
   core_cfg_t cfg;
   logic accept_open;
   logic pipe_idle;
@@ -90,6 +91,7 @@ module vpt
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
+    .rst_next  (core_rst_next),
     .rst       (core_rst)
   );
 
@@ -99,6 +101,7 @@ module vpt
   ) u_pipe (
     .clk             (core_clk),
     .rst             (core_rst),
+    .rst_next        (core_rst_next),
     .test_en         (scan_en),
     .rq_valid        (rq_valid),
     .rq_ready        (rq_ready),

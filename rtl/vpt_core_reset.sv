@@ -3,10 +3,12 @@ module vpt_core_reset (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
+  output logic rst_next,
   output logic rst
 );
 
   logic rst_sync;
+  logic rst_q;
 
   // Both edges of the reset pass through the two flops, which have no reset
   // of their own. The output is then ordinary data timed on the core clock.
@@ -19,7 +21,15 @@ module vpt_core_reset (
     .q   (rst_sync)
   );
 
+  // The wide reset tree hangs on its own flop, one clock after the
+  // synchronizer, so the port gates can drop on the same edge from a
+  // register of their own instead of waiting for the tree.
+  always_ff @(posedge clk) begin
+    rst_q <= rst_sync;
+  end
+
   // test bypass
-  assign rst = scan_mode ? ~rst_n_in : rst_sync;
+  assign rst_next = scan_mode ? ~rst_n_in : rst_sync;
+  assign rst = scan_mode ? ~rst_n_in : rst_q;
 
 endmodule
