@@ -2,7 +2,7 @@
 module vpt
   import vpt_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 5
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
