@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS) in ``func``, hold at the fast
+corner (FF) before the clock tree is built, so hold figures at placement are with ideal clocks.
+Cells are synthesized cells and placed instances (taps, port buffers and repair buffers included).
+
+======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
+run     stage       lanes  WNS (ps)   TNS (ns)  hold (ps) overflow  DRC    cells (synth / placed)   area (um2)
+======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
+R01     placement   8      -62.5      -18.9     -11.2     n/a       n/a    92,319 / 118,003         28,433
+R02     placement   8      -21.6      -1.8      -5.5      n/a       n/a    93,133 / 120,139         28,545
+R03     placement   4      -36.7      -1.1      -12.3     n/a       n/a    62,478 / 81,748          22,465
+R04     placement   5      -73.0      -2.7      -12.9     n/a       n/a    69,916 / 90,650          23,871
+R05     placement   6      -13.8      -0.1      -12.9     n/a       n/a    77,076 / 98,436          25,251
+R06     placement   7      -55.0      -5.3      -10.8     n/a       n/a    84,521 / 107,369         26,628
+======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
+
+Records: ``r01_r02_adder_cells.rst`` (R01, R02) and ``r03_r06_lane_count.rst`` (R03 to R06).
