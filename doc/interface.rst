@@ -480,6 +480,9 @@ Streaming page after its fill     At least 80 quads per 100 lane-clocks over
 L2 requests                       At most one per clock
 Fills                             At most one per clock
 Dirty scan beats                  At most one per clock
+Dirty marks                       Full rate while every output transfer
+                                  carries at most two physical pages in
+                                  each column of dirty banks
 ================================  ==========================================
 
 Lanes that name one page in a transfer share one lookup. A transfer whose
@@ -495,6 +498,15 @@ joined quads have left, one a clock. The wait is therefore at most 64 clocks
 plus about ten of pipeline, and (512 - 75) / 512 = 85% of a 512-clock window
 is left for hits. The bench figure ``hot_page_throughput_pct`` measures the
 row above, with every lane offering the page and ``tw_ready`` high.
+
+Marks go to the dirty banks in two columns, banks 0 to 7 (``ppage[3]`` = 0)
+and banks 8 to 15. Each column takes the marks of two physical pages a clock,
+and the marks of one page in a transfer merge first. A transfer with three or
+four pages in one column needs two clocks there, and the output pauses with
+``tw_valid`` low before the next transfer is offered. ``tw_valid`` never falls
+while a transfer is waiting for ``tw_ready``, because the room for marks only
+shrinks when a transfer leaves. Rasterized traffic touches one or two pages a
+transfer, so it runs at full rate.
 
 A replayed quad takes a free lane of the next output transfer. If no lane has
 been free for four clocks, the front of the pipeline stalls one clock to make
