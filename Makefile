@@ -11,7 +11,7 @@ LOGS := $(BUILD)/logs
 PYTHON ?= python3
 
 # design settings (the lane count is the RTL's own default, so the netlist matches the RTL)
-LANES ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/vpt.sv)
+LANES ?= $(shell sed -n 's/.*localparam int LANE_COUNT = \([0-9]*\).*/\1/p' rtl/vpt_pkg.sv)
 FLOW_VT ?= LVT
 CELL_LIMIT := 110000
 export LANES FLOW_VT
@@ -26,6 +26,7 @@ RTL := rtl/vpt_pkg.sv $(filter-out rtl/vpt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CELL_LISTS := $(addprefix $(BUILD)/cells/,dont_use.txt clock.txt hold.txt tie.txt filler.txt vt_groups.txt)
 NETLIST := $(BUILD)/synth/vpt.v
 LAYOUT_INPUTS := flow/tech.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(CELL_LISTS)
+STAGE_HELPERS := flow/modes.tcl flow/reports.tcl tools/layout.tcl constraints/shift.sdc
 
 .PHONY: all synth floorplan pdn scan place cts grt route final check-cells check-bad-inputs check-floorplan ci clean FORCE
 all: place
@@ -71,8 +72,8 @@ $(eval $(call layout_stage,1_floorplan,$(NETLIST),flow/floorplan.tcl,flow/macros
 $(eval $(call layout_stage,2_pdn,$(BUILD)/1_floorplan.odb,flow/pdn.tcl,))
 $(eval $(call layout_stage,3_scan,$(BUILD)/2_pdn.odb,flow/scan_swap.tcl,$(BUILD)/synth/sync_instances.txt))
 $(eval $(call layout_stage,4_place,$(BUILD)/3_scan.odb,flow/place.tcl,))
-$(eval $(call layout_stage,5_cts,$(BUILD)/4_place.odb,flow/cts.tcl,))
-$(eval $(call layout_stage,6_grt,$(BUILD)/5_cts.odb,flow/grt.tcl,))
+$(eval $(call layout_stage,5_cts,$(BUILD)/4_place.odb,flow/cts.tcl,$(STAGE_HELPERS)))
+$(eval $(call layout_stage,6_grt,$(BUILD)/5_cts.odb,flow/grt.tcl,$(STAGE_HELPERS)))
 $(eval $(call layout_stage,7_route,$(BUILD)/6_grt.odb,flow/route.tcl,))
 $(eval $(call layout_stage,8_final,$(BUILD)/7_route.odb,flow/final.tcl,))
 

@@ -91,7 +91,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/vpt_ref_pkg.sv",

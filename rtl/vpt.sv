@@ -2,7 +2,7 @@
 module vpt
   import vpt_pkg::*;
 #(
-  parameter int LANES = 5
+  parameter int LANES = LANE_COUNT
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,

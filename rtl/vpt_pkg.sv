@@ -1,5 +1,8 @@
 package vpt_pkg;
 
+  // lane count of the top, set from the placed cell count
+  localparam int LANE_COUNT = 5;
+
   // fixed sizes
   localparam int VIEWS = 8;
   localparam int LEVELS = 16;
