@@ -2,17 +2,18 @@
 //
 // Requests go out one per allocated entry, lowest entry first. The request
 // register reloads only when it is empty, which costs a clock between requests
-// but keeps l2_req_ready at the valid flop alone. An accepted fill is held for
-// one clock, in which the registered stall keeps the front frozen and the fill
-// writes the page-entry word through the bank's free port. A fill whose id
-// names no entry waiting for its fill is dropped and counted.
+// but keeps l2_req_ready at the valid flop alone. An accepted fill beat lands
+// in a plain input register and is decoded in the next clock. In the clock
+// after that, the registered stall keeps the front frozen and the fill writes
+// the page-entry word through the bank's free port. A fill whose id names no
+// entry waiting for its fill is dropped and counted.
 module vpt_l2_link
   import vpt_pkg::*;
 (
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 accept_open,
-  input  logic                                 port_open,
+  input  logic                                 rst_next,
   input  logic [17:0]                          table_base,
 
   input  logic [MISS_ENTRIES-1:0]              live,
@@ -30,7 +31,7 @@ module vpt_l2_link
   input  logic [3:0]                           l2_fill_id,
   input  logic [127:0]                         l2_fill_data,
 
-  output logic                                 fill_accepted,
+  output logic                                 fill_beat,
   output logic                                 fill_write,
   output logic [MISS_ENTRIES-1:0]              fill_entry,
   output logic [PPAGE_W-1:0]                   fill_ppage,
@@ -48,12 +49,19 @@ module vpt_l2_link
   logic [3:0]              next_id;
   logic                    request_load;
   logic                    fill_open;
+  logic                    fill_accepted;
+  logic [MISS_ENTRIES-1:0] waiting;
+  logic [MISS_ENTRIES-1:0] beat_waiting;
+  logic [3:0]              beat_id;
+  logic [1:0][11:0]        beat_halves;
+  logic [VPAGE_W-1:0]      beat_vpage;
+  logic [11:0]             beat_half;
+  logic [VPAGE_W-1:0]      beat_hash_vpage;
+  logic [2:0]              beat_bank;
+  logic [7:0]              beat_index;
+  logic [7:0]              beat_tag;
   logic                    fill_pending;
   logic                    fill_expected;
-  logic [1:0][11:0]        fill_halves;
-  logic [11:0]             fill_half;
-  logic [VPAGE_W-1:0]      fill_vpage;
-  logic [VPAGE_W-1:0]      fill_hash_vpage;
 
   // request, lowest unsent entry
   assign unsent = live & ~sent;
@@ -106,58 +114,80 @@ module vpt_l2_link
     end
   end
 
-  assign l2_fill_ready = fill_open & ~fill_pending & port_open;
+  // l2_fill_ready is a flop of its own. It drops on the edge at which the
+  // reset tree rises, so no fill is taken in a clock the core is in reset, and
+  // for the clock in which the beat register is full.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_fill_ready <= 1'b0;
+    end else begin
+      l2_fill_ready <= ~rst_next & (fill_open | accept_open) & ~fill_accepted;
+    end
+  end
+
   assign fill_accepted = l2_fill_valid & l2_fill_ready;
+
+  // Entries waiting for their fill are taken on the accepting edge, with a
+  // fill that is being written counted as done.
+  assign waiting = live & sent & ~filled & (fill_write ? ~fill_entry : '1);
+
+  // fill beat, a plain input register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_beat <= 1'b0;
+    end else begin
+      fill_beat <= fill_accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_accepted) begin
+      beat_id <= l2_fill_id;
+      beat_waiting <= waiting;
+      beat_halves[0] <= l2_fill_data[11:0];
+      beat_halves[1] <= l2_fill_data[75:64];
+    end
+  end
+
+  // Decode of the beat. A waiting entry keeps its page until it is filled, so
+  // the page read here still holds in the write clock.
+  assign beat_vpage = entry_vpage[beat_id];
+  assign beat_half = beat_halves[beat_vpage[0]];
+
+  vpt_page_hash u_hash (
+    .view  (beat_vpage[18:16]),
+    .level (beat_vpage[15:12]),
+    .px    (beat_vpage[5:0]),
+    .py    (beat_vpage[11:6]),
+    .vpage (beat_hash_vpage),
+    .bank  (beat_bank),
+    .index (beat_index),
+    .tag   (beat_tag)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_pending <= 1'b0;
       fill_expected <= 1'b0;
     end else begin
-      fill_pending <= fill_accepted;
-      fill_expected <= fill_accepted & live[l2_fill_id] & sent[l2_fill_id] & ~filled[l2_fill_id];
+      fill_pending <= fill_beat;
+      fill_expected <= fill_beat & beat_waiting[beat_id];
     end
   end
 
-  // Both page-table entries are kept and the page's lowest bit picks one in
-  // the write clock, to keep the entry lookup off the input path.
   always_ff @(posedge clk) begin
-    if (fill_accepted) begin
-      fill_entry <= MISS_ENTRIES'(1) << l2_fill_id;
-      fill_halves[0] <= l2_fill_data[11:0];
-      fill_halves[1] <= l2_fill_data[75:64];
+    if (fill_beat) begin
+      fill_entry <= MISS_ENTRIES'(1) << beat_id;
+      fill_ppage <= beat_half[PPAGE_W-1:0];
+      fill_resident <= beat_half[11];
+      fill_bank <= beat_bank;
+      fill_index <= beat_index;
+      fill_tag <= beat_tag;
     end
   end
-
-  // A live entry keeps its page until it is filled, so it is read in the
-  // write clock.
-  always_comb begin
-    fill_vpage = '0;
-    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      if (fill_entry[entry]) begin
-        fill_vpage = fill_vpage | entry_vpage[entry];
-      end
-    end
-  end
-
-  assign fill_half = fill_halves[fill_vpage[0]];
-  assign fill_ppage = fill_half[PPAGE_W-1:0];
-  assign fill_resident = fill_half[11];
-
-  // word address of the filled page
-  vpt_page_hash u_hash (
-    .view  (fill_vpage[18:16]),
-    .level (fill_vpage[15:12]),
-    .px    (fill_vpage[5:0]),
-    .py    (fill_vpage[11:6]),
-    .vpage (fill_hash_vpage),
-    .bank  (fill_bank),
-    .index (fill_index),
-    .tag   (fill_tag)
-  );
 
   assign fill_write = fill_pending & fill_expected;
   assign unexpected_fill = fill_pending & ~fill_expected;
-  assign busy = l2_req_valid | fill_pending;
+  assign busy = l2_req_valid | fill_beat | fill_pending;
 
 endmodule

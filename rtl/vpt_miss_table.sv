@@ -53,6 +53,7 @@ module vpt_miss_table
   logic [MISS_ENTRIES-1:0]                 allocated;
   logic [MISS_ENTRIES-1:0][VPAGE_W-1:0]    allocated_vpage;
   logic [MISS_ENTRIES-1:0][3:0]            joined_next;
+  logic [MISS_ENTRIES-1:0][COUNT_BITS-1:0] count_next;
   logic [MISS_ENTRIES-1:0]                 free;
   logic [MISS_ENTRIES-1:0]                 refill_entry;
   logic [BANKS-1:0]                        refill_bank;
@@ -77,9 +78,11 @@ module vpt_miss_table
 
   // Joins and departures reach the count one clock late to keep them off the
   // S7 path. The pending join keeps the entry busy meanwhile, and a late
-  // departure only delays the free.
+  // departure only delays the free. The busy flag is registered from the next
+  // count, because the S7 decision reads it.
   for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_entry
-    assign count_busy[entry] = (count[entry] != '0) | (joined[entry] != '0);
+    assign count_next[entry] = count[entry] + COUNT_BITS'(joined[entry]) - COUNT_BITS'(left_one[entry])
+                               - COUNT_BITS'(dropped_one[entry]);
     assign free_now[entry] = live[entry] & filled[entry] & ~count_busy[entry];
     assign free[entry] = ~live[entry] & ~reserved[entry];
   end
@@ -90,13 +93,14 @@ module vpt_miss_table
       sent <= '0;
       filled <= '0;
       count <= '0;
+      count_busy <= '0;
       joined <= '0;
       left_one <= '0;
       dropped_one <= '0;
     end else begin
       for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-        count[entry] <= count[entry] + COUNT_BITS'(joined[entry]) - COUNT_BITS'(left_one[entry])
-                        - COUNT_BITS'(dropped_one[entry]);
+        count[entry] <= count_next[entry];
+        count_busy[entry] <= (count_next[entry] != '0) | (joined_next[entry] != '0);
         joined[entry] <= joined_next[entry];
         left_one[entry] <= replay_left && replay_left_entry == 4'(entry);
         dropped_one[entry] <= replay_drop && replay_drop_entry == 4'(entry);

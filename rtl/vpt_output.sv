@@ -1,10 +1,11 @@
 // Response stage (S8) and output stage (S9) with replay merge
 //
 // S8 holds the lanes that found their translation. When S8 moves on, the
-// replay quad waiting in front of the output takes a free lane of the same
-// row, its own lane if that is free. The output holds two rows, the head on
-// the port and a skid row behind it that absorbs the clock in which the
-// registered stall is still open.
+// replay quad waiting in front of the output takes the lowest free lane of the
+// same row. The output holds two rows, the head on the port and a skid row
+// behind it that absorbs the clock in which the registered stall is still
+// open. A full skid row is itself a stall cause, and its flag goes to the
+// stall as a register, so tw_ready only reaches the output rows.
 module vpt_output
   import vpt_pkg::*;
 #(
@@ -24,11 +25,9 @@ module vpt_output
   input  logic [LANES-1:0][DEPTH_W-1:0]   s8_next_depth,
   output logic                            s8_free,
   output logic                            s8_busy,
-  output logic                            s8_busy_next,
 
   input  logic                            replay_valid,
   input  logic [3:0]                      replay_entry,
-  input  logic [$clog2(LANES)-1:0]        replay_lane,
   input  logic [PPAGE_W-1:0]              replay_ppage,
   input  logic [11:0]                     replay_offset,
   input  logic [3:0]                      replay_coverage,
@@ -36,7 +35,7 @@ module vpt_output
   output logic                            replay_taken,
 
   output logic                            out_busy,
-  output logic                            out_full_next,
+  output logic                            skid_full,
   output logic                            replay_left,
   output logic [3:0]                      replay_left_entry,
 
@@ -55,7 +54,6 @@ module vpt_output
 
   logic                            s8_leave;
   logic [LANES-1:0]                free_lane;
-  logic [LANES-1:0]                lowest_free;
   logic [LANES-1:0]                replay_place;
   logic [LANES-1:0]                row_valid;
   logic [LANES-1:0][PPAGE_W-1:0]   row_ppage;
@@ -77,8 +75,7 @@ module vpt_output
   logic [LANES-1:0][11:0]          skid_offset;
   logic [LANES-1:0][3:0]           skid_coverage;
   logic [LANES-1:0][DEPTH_W-1:0]   skid_depth;
-  logic                            head_busy;
-  logic                            skid_busy;
+  logic                            head_full;
   logic                            head_load;
   logic                            skid_load;
   logic [LANES-1:0]                head_valid_next;
@@ -115,30 +112,22 @@ module vpt_output
   end
 
   // S8 moves on when the skid row is free
-  assign head_busy = |head_valid;
-  assign skid_busy = |skid_valid;
-  assign out_room = ~skid_busy;
+  assign out_room = ~skid_full;
   assign s8_busy = |s8_valid;
   assign s8_leave = out_room & (s8_busy | replay_valid);
   assign s8_free = ~s8_busy | out_room;
-  assign out_busy = head_busy;
+  assign out_busy = head_full;
 
-  // replay lane, its own when free
+  // replay lane, the lowest free one
   assign free_lane = ~s8_valid;
 
   always_comb begin
-    lowest_free = '0;
+    replay_place = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (free_lane[lane]) begin
-        lowest_free = '0;
-        lowest_free[lane] = 1'b1;
+        replay_place = '0;
+        replay_place[lane] = 1'b1;
       end
-    end
-    if (free_lane[replay_lane]) begin
-      replay_place = '0;
-      replay_place[replay_lane] = 1'b1;
-    end else begin
-      replay_place = lowest_free;
     end
   end
 
@@ -166,15 +155,16 @@ module vpt_output
   // output rows
   // The head row drives the port. It takes the skid row, or the new row when
   // the skid is empty, so tw_ready only reaches clock-gate enables and the
-  // valid bits.
-  assign tw_leave = tw_ready & mark_room & head_busy;
-  assign head_load = tw_leave | ~head_busy;
-  assign skid_load = s8_leave & (tw_leave ? skid_busy : head_busy);
+  // valid bits. A row that moves on always holds a quad, so one flag per row
+  // tells whether it is full.
+  assign tw_leave = tw_ready & mark_room & head_full;
+  assign head_load = tw_leave | ~head_full;
+  assign skid_load = s8_leave & (tw_leave ? skid_full : head_full);
 
   always_comb begin
     if (!head_load) begin
       head_valid_next = head_valid;
-    end else if (skid_busy) begin
+    end else if (skid_full) begin
       head_valid_next = skid_valid;
     end else if (s8_leave) begin
       head_valid_next = row_valid;
@@ -193,18 +183,23 @@ module vpt_output
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= '0;
+      head_full <= 1'b0;
       head_replay <= 1'b0;
       skid_valid <= '0;
+      skid_full <= 1'b0;
       skid_replay <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
       if (head_load) begin
-        head_replay <= skid_busy ? skid_replay : replay_taken;
+        head_full <= skid_full | s8_leave;
+        head_replay <= skid_full ? skid_replay : replay_taken;
       end
       if (skid_load) begin
+        skid_full <= 1'b1;
         skid_replay <= replay_taken;
       end else if (tw_leave) begin
+        skid_full <= 1'b0;
         skid_replay <= 1'b0;
       end
     end
@@ -212,7 +207,7 @@ module vpt_output
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_entry <= skid_busy ? skid_entry : replay_entry;
+      head_entry <= skid_full ? skid_entry : replay_entry;
     end
     if (skid_load) begin
       skid_entry <= replay_entry;
@@ -220,7 +215,7 @@ module vpt_output
   end
 
   always_comb begin
-    if (skid_busy) begin
+    if (skid_full) begin
       head_next_ppage = skid_ppage;
       head_next_offset = skid_offset;
       head_next_coverage = skid_coverage;
@@ -265,10 +260,6 @@ module vpt_output
     assign tw_coverage[lane*4 +: 4] = head_coverage[lane];
     assign tw_depth[lane*DEPTH_W +: DEPTH_W] = head_depth[lane];
   end
-
-  // occupancy after this edge, for the registered stall
-  assign s8_busy_next = s8_load ? |s8_next_valid : (s8_busy & ~s8_leave);
-  assign out_full_next = |skid_valid_next;
 
   assign replay_left = tw_leave & head_replay;
   assign replay_left_entry = head_entry;

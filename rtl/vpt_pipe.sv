@@ -51,7 +51,6 @@ module vpt_pipe
   output logic                        unexpected_fill
 );
 
-  localparam int LANE_W = $clog2(LANES);
   localparam int USED_W = $clog2(REPLAY_DEPTH) + 2;
 
   logic                               stall;
@@ -137,7 +136,7 @@ module vpt_pipe
   logic [BANKS-1:0]                   bank_s7_may_join;
   logic                               join_ok;
 
-  logic                               fill_accepted;
+  logic                               fill_beat;
   logic                               fill_write;
   logic [MISS_ENTRIES-1:0]            fill_entry;
   logic [PPAGE_W-1:0]                 fill_ppage;
@@ -153,7 +152,6 @@ module vpt_pipe
   logic [$clog2(LANES):0]             staged;
   logic                               stage_valid;
   logic [3:0]                         stage_entry;
-  logic [3:0]                         stage_lane;
   logic [11:0]                        stage_offset;
   logic [3:0]                         stage_coverage;
   logic [DEPTH_W-1:0]                 stage_depth;
@@ -161,7 +159,6 @@ module vpt_pipe
   logic [USED_W-1:0]                  replay_used;
   logic                               replay_valid;
   logic [3:0]                         replay_entry;
-  logic [LANE_W-1:0]                  replay_lane;
   logic [PPAGE_W-1:0]                 replay_ppage;
   logic [11:0]                        replay_offset;
   logic [3:0]                         replay_coverage;
@@ -176,28 +173,30 @@ module vpt_pipe
   logic [LANES-1:0][PPAGE_W-1:0]      s8_next_ppage;
   logic                               s8_free;
   logic                               s8_busy;
-  logic                               s8_busy_next;
   logic                               out_busy;
-  logic                               out_full_next;
+  logic                               skid_full;
   logic                               replay_taken;
   logic                               replay_left;
   logic [3:0]                         replay_left_entry;
   logic                               room_short;
   logic                               stall_cause;
+  logic                               stall_hold;
+  logic                               stall_predict;
+  logic                               staged_single;
+  logic                               staged_load;
+  logic                               replay_pop;
+  logic                               join_ok_next;
   logic                               busy;
-  logic                               port_open;
+  logic [LANES-1:0]                   counted_hit;
+  logic [LANES-1:0]                   counted_drop;
+  logic [LANES-1:0]                   counted_join;
+  logic                               counted_replay_drop;
   logic [COUNT_W-1:0]                 hits;
   logic [COUNT_W-1:0]                 drops;
   logic [COUNT_W-1:0]                 misses;
 
   // front end, S0 to S3
-  // The ports close from a flop of their own on the edge at which the reset
-  // tree rises, so no transfer is taken in a clock the core is in reset.
-  always_ff @(posedge clk) begin
-    port_open <= ~rst_next;
-  end
-
-  assign rq_ready = ready & accept_open & port_open;
+  assign rq_ready = ready & accept_open;
   assign advance = ~stall & ~split;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_front
@@ -434,7 +433,7 @@ module vpt_pipe
     .clk             (clk),
     .rst             (rst),
     .accept_open     (accept_open),
-    .port_open       (port_open),
+    .rst_next        (rst_next),
     .table_base      (cfg.table_base),
     .live            (entry_live),
     .sent            (entry_sent),
@@ -449,7 +448,7 @@ module vpt_pipe
     .l2_fill_ready   (l2_fill_ready),
     .l2_fill_id      (l2_fill_id),
     .l2_fill_data    (l2_fill_data),
-    .fill_accepted   (fill_accepted),
+    .fill_beat       (fill_beat),
     .fill_write      (fill_write),
     .fill_entry      (fill_entry),
     .fill_ppage      (fill_ppage),
@@ -488,22 +487,20 @@ module vpt_pipe
     .load_coverage (s7_coverage),
     .load_depth    (s7_depth),
     .count         (staged),
+    .single_next   (staged_single),
+    .loading       (staged_load),
     .out_valid     (stage_valid),
     .out_entry     (stage_entry),
-    .out_lane      (stage_lane),
     .out_offset    (stage_offset),
     .out_coverage  (stage_coverage),
     .out_depth     (stage_depth)
   );
 
-  vpt_replay_buffer #(
-    .LANES (LANES)
-  ) u_replay (
+  vpt_replay_buffer u_replay (
     .clk               (clk),
     .rst               (rst),
     .write_valid       (stage_valid),
     .write_entry       (stage_entry),
-    .write_lane        (stage_lane),
     .write_offset      (stage_offset),
     .write_coverage    (stage_coverage),
     .write_depth       (stage_depth),
@@ -513,12 +510,12 @@ module vpt_pipe
     .stored            (stored),
     .replay_valid      (replay_valid),
     .replay_entry      (replay_entry),
-    .replay_lane       (replay_lane),
     .replay_ppage      (replay_ppage),
     .replay_offset     (replay_offset),
     .replay_coverage   (replay_coverage),
     .replay_depth      (replay_depth),
     .replay_taken      (replay_taken),
+    .replay_pop        (replay_pop),
     .replay_starved    (replay_starved),
     .replay_drop       (replay_drop),
     .replay_drop_entry (replay_drop_entry)
@@ -526,9 +523,27 @@ module vpt_pipe
 
   // Joins need the staging row to be empty after this edge and room for a
   // full row in the buffer. Both are checked for all of S7 at once, which is
-  // pessimistic but keeps the sum of quads off the decision path.
+  // pessimistic but keeps the sum of quads off the decision path. The check is
+  // registered from the occupancy after the edge. A staging row that takes more
+  // than one quad fails it anyway, so the buffer sum moves by at most one up
+  // and one down.
   assign replay_used = USED_W'(stored) + USED_W'(staged);
-  assign join_ok = (staged <= 1) & (replay_used <= USED_W'(REPLAY_DEPTH - LANES));
+
+  always_comb begin
+    case ({staged_load, replay_pop})
+      2'b10: join_ok_next = replay_used <= USED_W'(REPLAY_DEPTH - LANES - 1);
+      2'b01: join_ok_next = replay_used <= USED_W'(REPLAY_DEPTH - LANES + 1);
+      default: join_ok_next = replay_used <= USED_W'(REPLAY_DEPTH - LANES);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      join_ok <= 1'b1;
+    end else begin
+      join_ok <= staged_single & join_ok_next;
+    end
+  end
 
   // S8 and output
   vpt_output #(
@@ -547,17 +562,15 @@ module vpt_pipe
     .s8_next_depth     (s7_depth),
     .s8_free           (s8_free),
     .s8_busy           (s8_busy),
-    .s8_busy_next      (s8_busy_next),
     .replay_valid      (replay_valid),
     .replay_entry      (replay_entry),
-    .replay_lane       (replay_lane),
     .replay_ppage      (replay_ppage),
     .replay_offset     (replay_offset),
     .replay_coverage   (replay_coverage),
     .replay_depth      (replay_depth),
     .replay_taken      (replay_taken),
     .out_busy          (out_busy),
-    .out_full_next     (out_full_next),
+    .skid_full         (skid_full),
     .replay_left       (replay_left),
     .replay_left_entry (replay_left_entry),
     .tw_valid          (tw_valid),
@@ -573,13 +586,18 @@ module vpt_pipe
   assign room_short = |bank_s6_may_join &
                       (|bank_s7_may_join | (staged > 2) | (replay_used > USED_W'(REPLAY_DEPTH - 2*LANES)));
 
-  assign stall_cause = out_full_next | fill_accepted | |bank_s7_hold | |bank_predict_hold | room_short |
-                       replay_starved;
+  assign stall_cause = fill_beat | replay_starved;
+  assign stall_hold = |bank_s7_hold;
+  assign stall_predict = |bank_predict_hold | room_short;
 
   vpt_stall u_stall (
     .clk          (clk),
     .rst          (rst),
+    .close        (rst_next),
     .cause        (stall_cause),
+    .hold         (stall_hold),
+    .predict      (stall_predict),
+    .skid_full    (skid_full),
     .s0_busy_next (s0_busy_next),
     .split_next   (split_next),
     .stall        (stall),
@@ -589,14 +607,30 @@ module vpt_pipe
   // counts
   // A lookup that finds a translation that is not resident counts as a drop
   // only, so hits, misses and drops at lookup add up to the quads accepted.
+  // The outcomes are registered by lane first and summed a clock later, which
+  // keeps the adders off the S7 decision.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counted_hit <= '0;
+      counted_drop <= '0;
+      counted_join <= '0;
+      counted_replay_drop <= 1'b0;
+    end else begin
+      counted_hit <= s8_next_valid;
+      counted_drop <= s8_next_drop;
+      counted_join <= join_lane;
+      counted_replay_drop <= replay_drop;
+    end
+  end
+
   always_comb begin
     hits = '0;
-    drops = COUNT_W'(replay_drop);
+    drops = COUNT_W'(counted_replay_drop);
     misses = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      hits = hits + COUNT_W'(s8_next_valid[lane]);
-      drops = drops + COUNT_W'(s8_next_drop[lane]);
-      misses = misses + COUNT_W'(join_lane[lane]);
+      hits = hits + COUNT_W'(counted_hit[lane]);
+      drops = drops + COUNT_W'(counted_drop[lane]);
+      misses = misses + COUNT_W'(counted_join[lane]);
     end
   end
 
@@ -612,9 +646,10 @@ module vpt_pipe
     end
   end
 
-  // idle
+  // Idle waits for the outcomes still on their way to the counts.
   assign busy = |front_busy | s4_busy | |s5_valid | |s6_valid | s7_busy | s8_busy | out_busy |
-                (staged != '0) | (stored != '0) | replay_valid | |entry_live | l2_busy;
+                (staged != '0) | (stored != '0) | replay_valid | |entry_live | l2_busy |
+                |counted_hit | |counted_drop | |counted_join | counted_replay_drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin

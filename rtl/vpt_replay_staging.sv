@@ -15,16 +15,19 @@ module vpt_replay_staging
   input  logic [LANES-1:0][DEPTH_W-1:0]     load_depth,
 
   output logic [$clog2(LANES):0]            count,
+  output logic                              single_next,
+  output logic                              loading,
   output logic                              out_valid,
   output logic [3:0]                        out_entry,
-  output logic [3:0]                        out_lane,
   output logic [11:0]                       out_offset,
   output logic [3:0]                        out_coverage,
   output logic [DEPTH_W-1:0]                out_depth
 );
 
   logic [LANES-1:0]              valid;
+  logic [LANES-1:0]              valid_next;
   logic [LANES-1:0]              first;
+  logic [LANES-1:0]              first_next;
   logic [LANES-1:0][3:0]         entry;
   logic [LANES-1:0][11:0]        offset;
   logic [LANES-1:0][3:0]         coverage;
@@ -32,11 +35,27 @@ module vpt_replay_staging
 
   // The row is loaded only when at most its last quad is left, and that quad
   // leaves on the same edge, so lanes never mix two rows.
+  assign valid_next = (valid & ~first) | load;
+
+  // Lowest lane first, one quad a clock. The lane of the next quad is
+  // registered, so the buffer's list update starts at flops.
+  always_comb begin
+    first_next = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (valid_next[lane]) begin
+        first_next = '0;
+        first_next[lane] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
+      first <= '0;
     end else begin
-      valid <= (valid & ~first) | load;
+      valid <= valid_next;
+      first <= first_next;
     end
   end
 
@@ -52,16 +71,8 @@ module vpt_replay_staging
     );
   end
 
-  // lowest lane first, one quad a clock
   always_comb begin
-    first = '0;
     count = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (valid[lane]) begin
-        first = '0;
-        first[lane] = 1'b1;
-      end
-    end
     for (int lane = 0; lane < LANES; lane++) begin
       count = count + ($clog2(LANES)+1)'(valid[lane]);
     end
@@ -69,14 +80,12 @@ module vpt_replay_staging
 
   always_comb begin
     out_entry = '0;
-    out_lane = '0;
     out_offset = '0;
     out_coverage = '0;
     out_depth = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (first[lane]) begin
         out_entry = out_entry | entry[lane];
-        out_lane = out_lane | 4'(lane);
         out_offset = out_offset | offset[lane];
         out_coverage = out_coverage | coverage[lane];
         out_depth = out_depth | depth[lane];
@@ -85,5 +94,19 @@ module vpt_replay_staging
   end
 
   assign out_valid = |valid;
+
+  // at most one quad in the row after this edge
+  always_comb begin
+    single_next = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < lane; other++) begin
+        if (valid_next[lane] && valid_next[other]) begin
+          single_next = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign loading = |load;
 
 endmodule
