@@ -32,12 +32,14 @@ and each crossbar has a stage of its own.
 =============  ==============================================================
 Stage          Work
 =============  ==============================================================
-S0 accept      Input register under the lane's pins
-S1 distance    ``|x - ox|`` and ``|y - oy|`` for the quad's view, and their
-               bit lengths
-S2 level       Level from the longer bit length and the bias, then u, v, px
-               and py
-S3 page        Virtual page, bank, index, tag, quad offset and dirty region
+S0 accept      Plain input register under the lane's pins
+S1 origin      The view's origin and bias are selected, and the borrows of the
+               low 12 bits of ``x - ox`` and ``y - oy`` are formed
+S2 distance    Subtracts of the high 12 bits in both directions with a
+               prefix carry, the bit length of their OR, and the level
+               before the bias
+S3 page        Bias, clamp, the shifts to u, v, px and py, and the virtual
+               page, bank, index, tag, quad offset and dirty region
 S4 coalesce    Equal pages across lanes are merged and the lowest lane leads.
                Leaders that share a bank are found.
 S5 request     One leader per bank crosses the request crossbar, and its
@@ -53,7 +55,14 @@ S8 respond     Response crossbar back to the lanes. Missed quads go to the
 S9 address     Tiled address and output register
 =============  ==============================================================
 
-The crossbars carry page numbers only, 8 by 17 bits in and 8 by 14 bits out,
+The bit length of the larger distance equals the bit length of the OR of both
+distances. A level above 0 needs a bit length above 12, so only the high 12
+bits of each distance decide the level before the bias. S1 forms the borrows
+out of the low 12 bits, and S2 subtracts the high bits and encodes one 12-bit
+word. We split S1 to S3 this way after placement showed that the origin
+select and a full 24-bit subtract in one stage could not meet 714 ps.
+
+The crossbars carry page numbers only, L by 17 bits in and L by 14 bits out,
 and the quads' data stays in its own lane column.
 
 Back-pressure is one stall signal. It is registered at each source
@@ -94,9 +103,10 @@ that waited, take ``ppage`` and ``resident`` from the entry and not from the
 bank word, because a fill of another page can overwrite a shared word in the
 meantime. The entry is freed when its count is zero after the fill.
 
-The replay buffer holds 64 quads of 192 bits (depths, coverage, position in
-the page and lane) across three 64 by 64 register files, written one quad a
-clock. The list links are flops. After the fill the entry's quads drain in
+The replay buffer holds 64 quads of 192 bits (depths, coverage and position
+in the page) across three 64 by 64 register files, written one quad a
+clock. A replayed quad takes the lowest free lane, so its arrival lane is not
+kept. The list links are flops. After the fill the entry's quads drain in
 list order, one a clock, each into a free lane of the output. When no lane has
 been free for four clocks the front stalls one clock to make one. The wait of
 a lookup behind a draining entry is at most 64 quads, which gives the bound on
