@@ -11,6 +11,7 @@
     "rtl/vpt_dirty.sv",
     "rtl/vpt_dirty_group.sv",
     "rtl/vpt_dirty_merge.sv",
+    "rtl/vpt_dirty_port.sv",
     "rtl/vpt_dirty_scan.sv",
     "rtl/vpt_front_lane.sv",
     "rtl/vpt_l2_link.sv",

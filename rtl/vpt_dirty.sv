@@ -2,8 +2,8 @@
 // Every page has a 64-bit region mask in one of 16 register-file banks (bank ppage[3:0],
 // word ppage[10:4]). Marks from the output lanes are grouped into page records and
 // merged in two buffers, one for each column of eight banks, which write one merged
-// word a clock per column. A scan empties the buffers, then reads, reports and clears
-// every word in page order.
+// word a clock per column through registers placed beside the column. A scan empties
+// the buffers, then reads, reports and clears every word in page order.
 module vpt_dirty
   import vpt_pkg::*;
 #(
@@ -37,19 +37,22 @@ module vpt_dirty
   logic [HALVES-1:0][1:0][63:0] record_bits;
   logic                         records_empty;
   logic [HALVES-1:0]            buffer_empty;
+  logic [HALVES-1:0]            drain_enable;
   logic [HALVES-1:0]            write_valid;
   logic [HALVES-1:0][2:0]       write_bank;
   logic [HALVES-1:0][6:0]       write_word;
   logic [HALVES-1:0][63:0]      write_bits;
-  logic                         drain_enable;
-  logic                         clear;
-  logic [HALVES-1:0][6:0]       write_address;
-  logic [HALVES-1:0][63:0]      write_mask;
   logic                         walking;
   logic                         read_enable;
-  logic                         clear_enable;
   logic [6:0]                   scan_word;
   logic [DIRTY_BANKS-1:0][63:0] read_data;
+
+  // bank inputs, registered per column
+  logic [HALVES-1:0]                 bank_read;
+  logic [HALVES-1:0][HALF_BANKS-1:0] bank_write;
+  logic [HALVES-1:0][6:0]            bank_address;
+  logic [HALVES-1:0][63:0]           bank_data;
+  logic [HALVES-1:0][63:0]           bank_mask;
 
   // page records, two a clock for each column
   vpt_dirty_group #(
@@ -69,9 +72,6 @@ module vpt_dirty
     .empty        (records_empty)
   );
 
-  // Buffers hold their pages while the sweep or the scan owns the write ports.
-  assign drain_enable = ~sweep_valid & ~walking;
-
   // merging buffers, west then east
   for (genvar half = 0; half < HALVES; half++) begin : g_half
     vpt_dirty_merge #(
@@ -84,7 +84,7 @@ module vpt_dirty
       .record_bits  (record_bits[half]),
       .accept       (accept[half]),
       .accept_next  (accept_next[half]),
-      .drain_enable (drain_enable),
+      .drain_enable (drain_enable[half]),
       .empty        (buffer_empty[half]),
       .write_valid  (write_valid[half]),
       .write_bank   (write_bank[half]),
@@ -93,32 +93,43 @@ module vpt_dirty
     );
   end
 
-  // Sweep and scan clear write zero under a full mask. The buffers are held off
-  // then, so their bits are zero and serve as the data for every kind of write.
-  assign clear = sweep_valid | clear_enable;
-
+  // bank port registers, west then east
   for (genvar half = 0; half < HALVES; half++) begin : g_port
-    assign write_address[half] = sweep_valid ? sweep_index : (clear_enable ? scan_word : write_word[half]);
-    assign write_mask[half] = write_bits[half] | {64{clear}};
+    vpt_dirty_port u_port (
+      .clk          (clk),
+      .rst          (rst),
+      .test_en      (test_en),
+      .sweep_valid  (sweep_valid),
+      .sweep_index  (sweep_index),
+      .walking      (walking),
+      .drain_enable (drain_enable[half]),
+      .scan_read    (read_enable),
+      .scan_word    (scan_word),
+      .write_valid  (write_valid[half]),
+      .write_bank   (write_bank[half]),
+      .write_word   (write_word[half]),
+      .write_bits   (write_bits[half]),
+      .bank_read    (bank_read[half]),
+      .bank_write   (bank_write[half]),
+      .bank_address (bank_address[half]),
+      .bank_data    (bank_data[half]),
+      .bank_mask    (bank_mask[half])
+    );
   end
 
   // mask banks
   for (genvar bank = 0; bank < DIRTY_BANKS; bank++) begin : g_bank
     localparam int HALF = bank / HALF_BANKS;
 
-    logic write_enable;
-
-    assign write_enable = clear | (write_valid[HALF] & (write_bank[HALF] == 3'(bank % HALF_BANKS)));
-
     vpt_rf128x64 u_bank (
       .clk   (clk),
-      .ren   (read_enable),
-      .raddr (scan_word),
+      .ren   (bank_read[HALF]),
+      .raddr (bank_address[HALF]),
       .rdata (read_data[bank]),
-      .wen   (write_enable),
-      .waddr (write_address[HALF]),
-      .wdata (write_bits[HALF]),
-      .wmask (write_mask[HALF])
+      .wen   (bank_write[HALF][bank % HALF_BANKS]),
+      .waddr (bank_address[HALF]),
+      .wdata (bank_data[HALF]),
+      .wmask (bank_mask[HALF])
     );
   end
 
@@ -132,7 +143,6 @@ module vpt_dirty
     .scan_busy     (scan_busy),
     .walking       (walking),
     .read_enable   (read_enable),
-    .clear_enable  (clear_enable),
     .scan_word     (scan_word),
     .read_data     (read_data),
     .ds_valid      (ds_valid),

@@ -23,6 +23,8 @@ module vpt_dirty_merge
 );
 
   localparam int ENTRIES = 2 * LANES;
+  localparam int TREE_LEVELS = $clog2(ENTRIES);
+  localparam int TREE_SIZE = 1 << TREE_LEVELS;
 
   // entries, keyed by {word, bank}
   logic [ENTRIES-1:0]           entry_valid;
@@ -46,6 +48,9 @@ module vpt_dirty_merge
   logic [ENTRIES-1:0]           first_spare;
   logic [ENTRIES-1:0]           second_spare;
   logic [1:0]                   need;
+  logic [1:0]                   claim;
+  logic                         spare_one;
+  logic                         spare_two;
 
   assign accept = &reserve_valid;
 
@@ -129,13 +134,35 @@ module vpt_dirty_merge
     end
   end
 
+  // Room for the next clock counts every record as a new page, so it does not
+  // wait for the compare. It may miss room that a merge would leave, but never
+  // promises room that is not there.
+  assign claim = (record_valid & {2{accept}}) | ~reserve_valid;
+
+  // one or two spare entries, by a tree of pairs
   always_comb begin
-    accept_next = 1'b1;
-    if (need[0]) begin
-      accept_next = accept_next & |first_spare;
+    logic [TREE_LEVELS:0][TREE_SIZE-1:0] one;
+    logic [TREE_LEVELS:0][TREE_SIZE-1:0] two;
+    one = '0;
+    two = '0;
+    one[0][ENTRIES-1:0] = spare;
+    for (int level = 1; level <= TREE_LEVELS; level++) begin
+      for (int node = 0; node < (TREE_SIZE >> level); node++) begin
+        one[level][node] = one[level-1][2*node] | one[level-1][2*node+1];
+        two[level][node] = two[level-1][2*node] | two[level-1][2*node+1] | (one[level-1][2*node] & one[level-1][2*node+1]);
+      end
     end
-    if (need[1]) begin
-      accept_next = accept_next & (need[0] ? |second_spare : |first_spare);
+    spare_one = one[TREE_LEVELS][0];
+    spare_two = two[TREE_LEVELS][0];
+  end
+
+  always_comb begin
+    if (&claim) begin
+      accept_next = spare_two;
+    end else if (|claim) begin
+      accept_next = spare_one;
+    end else begin
+      accept_next = 1'b1;
     end
   end
 

@@ -2,7 +2,8 @@
 // After scan_start we wait for both merging buffers to empty, then read one word of all
 // 16 banks and clear it in the same clock, since the read returns the old word. The
 // non-zero masks of the word leave in bank order, so pages come out in ascending order.
-// One beat is kept in hand until the next is found, which lets ds_last go on the true last beat.
+// One beat is kept in hand until the next is found, which lets ds_last go on the true last
+// beat, and beats leave through a two-entry output stage so that ds_ready only loads enables.
 module vpt_dirty_scan
   import vpt_pkg::*;
 (
@@ -14,7 +15,6 @@ module vpt_dirty_scan
   output logic                               scan_busy,
   output logic                               walking,
   output logic                               read_enable,
-  output logic                               clear_enable,
   output logic [6:0]                         scan_word,
   input  logic [DIRTY_BANKS-1:0][63:0]       read_data,
   output logic                               ds_valid,
@@ -24,10 +24,12 @@ module vpt_dirty_scan
   output logic                               ds_last
 );
 
+  // READ hands the word to the bank port registers, and the banks read it in FETCH.
   typedef enum logic [2:0] {
     IDLE,
     FLUSH,
     READ,
+    FETCH,
     EXAMINE,
     SEND,
     FINISH,
@@ -41,19 +43,34 @@ module vpt_dirty_scan
   logic [DIRTY_BANKS-1:0] next_bank;
   logic [3:0]             next_bank_index;
   logic [63:0]            next_mask;
-  logic                   out_free;
   logic                   take;
-  logic                   hand_load;
-  logic                   out_load;
+  logic                   word_done;
+  logic                   last_sent;
   logic                   hand_valid;
   logic [PPAGE_W-1:0]     hand_page;
   logic [63:0]            hand_mask;
   logic                   hand_clk;
+
+  // output stage
+  logic                   room;
+  logic                   push;
+  logic [PPAGE_W-1:0]     push_page;
+  logic [63:0]            push_mask;
+  logic                   push_last;
+  logic                   out_open;
+  logic                   out_load;
+  logic                   skid_load;
+  logic                   skid_valid;
+  logic [PPAGE_W-1:0]     skid_page;
+  logic [63:0]            skid_mask;
+  logic                   skid_last;
+  logic                   skid_clk;
   logic                   out_clk;
 
-  assign scan_busy = state != IDLE;
-  assign walking = scan_busy & (state != FLUSH);
-  assign clear_enable = read_enable;
+  // The scan ends on the edge that takes the last beat. last_sent marks that
+  // clock, so ds_ready loads one flop here instead of the state register.
+  assign scan_busy = (state != IDLE) & ~last_sent;
+  assign walking = (state != IDLE) & (state != FLUSH);
 
   // lowest pending bank of the word
   always_comb begin
@@ -69,10 +86,12 @@ module vpt_dirty_scan
     end
   end
 
-  assign out_free = ~ds_valid | ds_ready;
-  assign take = (state == SEND) & (|pending) & (~hand_valid | out_free);
-  assign hand_load = take;
-  assign out_load = (take & hand_valid) | ((state == FINISH) & out_free);
+  // A beat may enter the output stage whenever its skid slot is free, so the
+  // walk never looks at ds_ready.
+  assign room = ~skid_valid;
+  assign take = (state == SEND) & (|pending) & (~hand_valid | room);
+  assign push = (take & hand_valid) | ((state == FINISH) & room);
+  assign word_done = (state == SEND) & ~|pending;
 
   always_comb begin
     next_state = state;
@@ -88,24 +107,27 @@ module vpt_dirty_scan
         end
       end
       READ: begin
+        next_state = FETCH;
+      end
+      FETCH: begin
         next_state = EXAMINE;
       end
       EXAMINE: begin
         next_state = SEND;
       end
       SEND: begin
-        if (~|pending) begin
+        if (word_done) begin
           next_state = (&scan_word) ? FINISH : READ;
         end
       end
       FINISH: begin
-        if (out_free) begin
+        if (room) begin
           next_state = LAST;
         end
       end
       LAST: begin
-        if (ds_ready) begin
-          next_state = IDLE;
+        if (last_sent) begin
+          next_state = scan_start ? FLUSH : IDLE;
         end
       end
       default: begin
@@ -114,15 +136,23 @@ module vpt_dirty_scan
     endcase
   end
 
-  // The read and clear strobe is a register of its own because it fans out to
-  // every pin of the 16 banks.
+  // The read strobe is decoded from the two ways into READ, so that ds_ready
+  // stays off its path.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       read_enable <= 1'b0;
     end else begin
       state <= next_state;
-      read_enable <= next_state == READ;
+      read_enable <= ((state == FLUSH) & buffers_empty) | (word_done & ~&scan_word);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_sent <= 1'b0;
+    end else begin
+      last_sent <= (state == LAST) & ds_valid & ds_last & ds_ready;
     end
   end
 
@@ -131,7 +161,7 @@ module vpt_dirty_scan
       scan_word <= '0;
     end else if (state == FLUSH) begin
       scan_word <= '0;
-    end else if ((state == SEND) && (next_state == READ)) begin
+    end else if (word_done & ~&scan_word) begin
       scan_word <= scan_word + 7'd1;
     end
   end
@@ -152,17 +182,16 @@ module vpt_dirty_scan
   always_ff @(posedge clk) begin
     if (rst) begin
       hand_valid <= 1'b0;
-    end else if (hand_load) begin
+    end else if (take) begin
       hand_valid <= 1'b1;
-    end else if ((state == FINISH) & out_free) begin
+    end else if ((state == FINISH) & room) begin
       hand_valid <= 1'b0;
     end
   end
 
-  // The payload registers load only a few times a scan.
   vpt_clock_gate u_hand_gate (
     .clk     (clk),
-    .enable  (hand_load),
+    .enable  (take),
     .test_en (test_en),
     .gclk    (hand_clk)
   );
@@ -172,15 +201,37 @@ module vpt_dirty_scan
     hand_mask <= next_mask;
   end
 
-  // output beat
+  // With nothing in hand at the end, the last beat is page 0 with an empty mask.
+  assign push_page = hand_valid ? hand_page : '0;
+  assign push_mask = hand_valid ? hand_mask : '0;
+  assign push_last = state == FINISH;
+
+  // output register and skid slot
+  assign out_open = ~ds_valid | ds_ready;
+  assign out_load = (skid_valid | push) & out_open;
+  assign skid_load = push & ~out_open;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ds_valid <= 1'b0;
-    end else if (out_load) begin
-      ds_valid <= 1'b1;
-    end else if (ds_ready) begin
-      ds_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      ds_valid <= skid_valid | push | ~out_open;
+      skid_valid <= (skid_valid | push) & ~out_open;
     end
+  end
+
+  vpt_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_page <= push_page;
+    skid_mask <= push_mask;
+    skid_last <= push_last;
   end
 
   vpt_clock_gate u_out_gate (
@@ -190,11 +241,10 @@ module vpt_dirty_scan
     .gclk    (out_clk)
   );
 
-  // With nothing in hand at the end, the last beat is page 0 with an empty mask.
   always_ff @(posedge out_clk) begin
-    ds_page <= hand_valid ? hand_page : '0;
-    ds_mask <= hand_valid ? hand_mask : '0;
-    ds_last <= state == FINISH;
+    ds_page <= skid_valid ? skid_page : push_page;
+    ds_mask <= skid_valid ? skid_mask : push_mask;
+    ds_last <= skid_valid ? skid_last : push_last;
   end
 
 endmodule
