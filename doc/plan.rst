@@ -120,16 +120,24 @@ describe exactly the writes that went out. The mark is a masked write into
 dirty bank ``ppage[3:0]`` at word ``ppage[10:4]``. One transfer can put eight
 marks into one bank, which writes one word a clock, so the marks first enter
 a merging buffer of 2L pages for each half of the banks (banks 0 to 7 west,
-8 to 15 east). A mark to a page already in the buffer is ORed in. The buffer
-writes one word per bank per clock, and it drops ``mark_room`` when it has
-less than L free entries, which holds the output. With rasterized traffic a
-transfer touches one or two pages, so the marks merge and the buffer rarely
-fills.
+8 to 15 east). A mark to a page already in the buffer is ORed in. Each
+buffer takes the marks of two pages a clock and writes one masked word a
+clock, and ``mark_room`` falls unless the next transfer is sure to fit, which
+holds the output. With rasterized traffic a transfer touches one or two pages,
+so the marks merge and the buffer rarely fills. A full crossbar from every
+lane into every entry would have cost about 30,000 cells, twice the unit as
+built.
+
+The two columns of banks stand about 250 um apart, so each column has its own
+input registers (enables, address, data and mask) placed beside it, and the
+sweep is registered there too. The scan's beats leave through a two-entry
+output stage, so ``ds_ready`` loads only that stage.
 
 A scan first closes the input and waits until every accepted quad has left
 and no miss entry is live, then empties the merging buffers and walks the
-2,048 pages. A mark can therefore never meet the scan's clear on a word, and
-the banks need no merged mark-and-clear write.
+2,048 pages, one word of all sixteen banks every four clocks. A mark can
+therefore never meet the scan's clear on a word, and the banks need no merged
+mark-and-clear write. An empty scan takes 515 clocks.
 
 Registers and crossings
 =======================
