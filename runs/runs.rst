@@ -14,6 +14,8 @@ R03     placement   4      -36.7      -1.1      -12.3     n/a       n/a    62,47
 R04     placement   5      -73.0      -2.7      -12.9     n/a       n/a    69,916 / 90,650          23,871
 R05     placement   6      -13.8      -0.1      -12.9     n/a       n/a    77,076 / 98,436          25,251
 R06     placement   7      -55.0      -5.3      -10.8     n/a       n/a    84,521 / 107,369         26,628
+R07     placement   5      +30.9      0.0       -12.0     n/a       n/a    70,952 / 90,128          24,044
 ======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
 
-Records: ``r01_r02_adder_cells.rst`` (R01, R02) and ``r03_r06_lane_count.rst`` (R03 to R06).
+Records: ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06) and
+``r07_placed_timing.rst`` (R07).
