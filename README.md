@@ -1,0 +1,65 @@
+# bazaar-vpt
+
+`vpt` is the shadow-map virtual page table and residency addresser of one GPU raster backend. Each
+core clock it takes a depth quad on each of its lanes, picks one of 16 clipmap levels from the
+quad's distance to its view's origin, looks the virtual page up in eight direct-mapped page-entry
+banks, and sends the quad on with a tiled physical address. Misses fetch their page-table entry
+from L2 and wait in a 64-quad replay buffer, every quad that leaves marks its 1 KiB tile in a
+per-page dirty mask, and a dirty scan streams the masks out at the end of a pass. A 1,024-bit
+color write bus passes through in exactly two clocks. The block is built for ASAP7 at 1.4 GHz
+(SS, 0.63 V, 100 C) with 27 SRAM macros, and it is not signed off yet.
+
+![placed block](runs/vpt_placed.png)
+
+The placed block at five lanes (run R07): page-entry banks in the centre, replay buffer east of
+them, dirty-mask banks in two columns against the side strips, requests entering north and
+translated writes leaving south.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/plan.rst` | the specification with pipeline, floorplan, clocking, power and flow |
+| `doc/interface.rst` | ports, registers and behaviour, fully enough to verify from |
+| `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `model/README.rst` | the Murphi models of the miss, fill and replay rules |
+| `tb/README.rst` | the testbench and its runs |
+| `runs/runs.rst` | every run that decided something, with a record of each |
+| `tools/README.rst` | the tools behind synthesis, the router, the simulator and equivalence, with versions |
+
+## Building and testing
+
+The test command is `make ci` (CI calls it through `.ci/run`). It runs the sign-off command's
+lock, design and bench groups and its mutants, synthesis with the cell-count check, the flow to
+placement, the early sign-off checks on the synthesized netlist and on the placed layout, the
+floorplan check, and the check that each of the project's own checks fails on a bad input.
+
+Other targets: `make synth`, `make place` and the later stages, `make model` (the Murphi models,
+outside CI), `make check-floorplan`.
+
+The project needs the sign-off command `signoff` (configured in `signoff/vpt.toml` with the locked
+limits in `signoff/vpt.limits.toml`), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
+Verilator, KLayout's Python module, rumur for `make model`, and the tools listed in
+`tools/README.rst`. Only a sign-off run that ends in SIGNOFF PASS signs the block off.
+
+## Targets and results
+
+Figures from commit `2f83ff4` unless a row says otherwise; run names refer to `runs/runs.rst`.
+
+| target | required | measured | source |
+|---|---|---|---|
+| hit throughput | 100 quads per 100 lane-clocks | 100 | bench run workload |
+| hit latency | at most 10 clocks | 10 | bench runs |
+| streaming page after its fill | at least 80 | 91 | bench run hot_page |
+| lanes | 4 to 10, nearest 80,000 placed cells | 5 (82,119 placed cells without taps) | R03 to R07 |
+| synthesized cells | at most 110,000 (one sign-off run) | 70,952 | R07 |
+| placed WNS at SS, func, 714 ps | no worse than -36 ps at this stage | +30.9 ps | R07 |
+| utilization at floorplan | 60% | 60.0% | floorplan check |
+| outline | 1.6:1, long side east-west | 1.6:1 | floorplan check |
+| SLVT share | at most 35% of cells | 0% (LVT only) | synthesis |
+| sign-off | SIGNOFF PASS | not run on a routed block yet | |
+
+## Status
+
+Open items are listed in `signoff/pending` and `tb/pending`. The bench run `table_full` fails on an
+RTL fault in the miss table (16 misses with every fill held get only 9 entries).
