@@ -89,7 +89,10 @@ its duplicate in the next, and a held lookup repeats the compare every clock.
 
 Each bank keeps one free entry reserved for itself, so S7 allocates without a
 search and two banks can allocate in one clock. A free list refills one
-reservation a clock. A bank without a reservation does not let a possible miss
+reservation a clock, first to a bank whose S6 or S7 lookup may allocate. When
+no entry is free, the refill moves the reservation of a bank that has nothing
+to allocate to a bank that waits for one, so all 16 entries can be live at
+once. A bank without a reservation does not let a possible miss
 into S7. The same rule covers replay room. A transfer whose misses could need
 more staging room than is free stalls the front one clock early.
 

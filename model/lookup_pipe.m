@@ -6,6 +6,8 @@ const
   LANES: 2;
   ROWS: 2;      -- output stage, transfers held
   RULE_OFF: 0;  -- 0 for the design, 1 to 5 removes one rule
+  TRANSFER: 1;  -- 1 moves an unused reservation to a bank that needs one
+  PROBE: 0;     -- 1 asserts that no reservation is ever moved (reachability)
 
 type
   -- Pages 0 and 1 share word 0 of bank 0 and differ in tag, page 2 is in bank 1
@@ -239,6 +241,9 @@ var
   refill_entry: pointer_t;
   refill_bank: bank_id;
   refill: boolean;
+  moved: boolean;
+  donor: bank_id;
+  wants: array [bank_id] of boolean;
   drain: pointer_t;
   new_s9: row_t;
   slot: slot_t;
@@ -360,6 +365,12 @@ begin
     endif;
   endfor;
 
+  for b: bank_id do
+    wants[b] := (s6[b].valid & !s6_matched[b]) |
+                (s7[b].valid & !s7[b].matched & !s7[b].has_translation &
+                 !(s7[b].word.valid & s7[b].word.page = s7[b].page));
+  endfor;
+
   cause := !ready | output_rows = ROWS | fill_any;
   for b: bank_id do
     if s7[b].valid & !exits[b] then
@@ -415,11 +426,33 @@ begin
       endif;
     endfor;
     for b: bank_id do
+      if TRANSFER = 1 & !refill & refill_entry.valid & !reservation[b].valid & wants[b] then
+        refill := true;
+        refill_bank := b;
+      endif;
+    endfor;
+    for b: bank_id do
       if !refill & refill_entry.valid & !reservation[b].valid then
         refill := true;
         refill_bank := b;
       endif;
     endfor;
+    moved := false;
+    if TRANSFER = 1 & !refill_entry.valid then
+      for b: bank_id do
+        if !refill & !reservation[b].valid & wants[b] then
+          for d: bank_id do
+            if !refill & reservation[d].valid & !wants[d] then
+              refill := true;
+              refill_bank := b;
+              moved := true;
+              donor := d;
+              refill_entry := reservation[d];
+            endif;
+          endfor;
+        endif;
+      endfor;
+    endif;
   endif;
 
   drain.valid := false;
@@ -630,6 +663,13 @@ begin
   endif;
 
   if refill then
+    if moved then
+      assert PROBE = 0 "a reservation was moved";
+      assert reservation[donor].valid & reservation[donor].entry = refill_entry.entry "moved reservation was used";
+      assert entry[refill_entry.entry].state = RESERVED "moved entry is not reserved";
+      reservation[donor].valid := false;
+      undefine reservation[donor].entry;
+    endif;
     entry[refill_entry.entry].state := RESERVED;
     reservation[refill_bank].valid := true;
     reservation[refill_bank].entry := refill_entry.entry;

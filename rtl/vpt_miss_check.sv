@@ -50,7 +50,8 @@ module vpt_miss_check
   output logic                                 s7_hold,
   output logic                                 s6_predict_hold,
   output logic                                 s6_may_join,
-  output logic                                 s7_may_join
+  output logic                                 s7_may_join,
+  output logic                                 may_allocate
 );
 
   logic [MISS_ENTRIES-1:0] compare;
@@ -70,6 +71,7 @@ module vpt_miss_check
   logic                    s6_known;
   logic                    same_page;
   logic                    s7_may_alloc;
+  logic                    s6_may_alloc;
   logic                    no_reservation;
 
   logic                    matched;
@@ -217,6 +219,12 @@ module vpt_miss_check
                             (~s6_matched_old & ~s6_known & no_reservation));
   assign s6_may_join = s6_valid &
                        (s6_matched_old ? ~s6_filled : (~s6_known | last_valid | (s7_may_alloc & same_page)));
+
+  // Lookups that may still need the reservation, from flops only. The miss
+  // table moves a reservation only away from a bank where this is low, so a
+  // lookup that S6 let through on its reservation still finds it in S7.
+  assign s6_may_alloc = s6_valid & ~s6_matched_old & ~s6_copied;
+  assign may_allocate = s6_may_alloc | s7_may_alloc;
 
   // S7 lookup
   // The match that enters S7 includes an allocation of the lookup ahead on the

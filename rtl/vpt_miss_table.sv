@@ -3,9 +3,11 @@
 // Each of the 16 entries is free, reserved for one bank, or live for one page.
 // A bank allocates only the entry reserved for it, and the free list refills one
 // reservation a clock from entries that were free before that edge, so a freed
-// entry is reused two edges later at the earliest. A live entry counts the quads
-// that joined it and have not left or been dropped, and it is freed at the edge
-// after a clock in which it is filled and that count is zero.
+// entry is reused two edges later at the earliest. When no entry is free, the
+// refill moves a reservation from a bank with nothing to allocate to a bank that
+// waits for one, so every entry can be used. A live entry counts the quads that
+// joined it and have not left or been dropped, and it is freed at the edge after
+// a clock in which it is filled and that count is zero.
 module vpt_miss_table
   import vpt_pkg::*;
 #(
@@ -15,6 +17,7 @@ module vpt_miss_table
   input  logic                                   rst,
 
   input  logic [BANKS-1:0]                       alloc,
+  input  logic [BANKS-1:0]                       may_allocate,
   input  logic [BANKS-1:0]                       join_valid,
   input  logic [BANKS-1:0][MISS_ENTRIES-1:0]     join_entry,
   input  logic [BANKS-1:0][3:0]                  join_quads,
@@ -57,6 +60,14 @@ module vpt_miss_table
   logic [MISS_ENTRIES-1:0]                 free;
   logic [MISS_ENTRIES-1:0]                 refill_entry;
   logic [BANKS-1:0]                        refill_bank;
+  logic                                    refill_free;
+  logic [BANKS-1:0]                        waiting_bank;
+  logic [BANKS-1:0]                        spare_bank;
+  logic [BANKS-1:0]                        lowest_waiting;
+  logic [BANKS-1:0]                        lowest_lacking;
+  logic [BANKS-1:0]                        lowest_spare;
+  logic [BANKS-1:0]                        donor_bank;
+  logic [MISS_ENTRIES-1:0]                 moved_entry;
 
   // allocations and joins by entry
   always_comb begin
@@ -134,7 +145,15 @@ module vpt_miss_table
     end
   end
 
-  // free list, lowest free entry to the lowest bank without a reservation
+  // free list
+  // A bank that waits for a reservation comes first. Without a free entry the
+  // reservation of a bank that has nothing to allocate is moved to it instead.
+  // Such an entry is not live, so the rule that a freed entry waits a clock
+  // before it is reserved still holds, and the donor cannot be allocating on
+  // the same edge.
+  assign waiting_bank = ~reserved_valid & may_allocate;
+  assign spare_bank = reserved_valid & ~may_allocate;
+
   always_comb begin
     refill_entry = '0;
     for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
@@ -143,15 +162,40 @@ module vpt_miss_table
         refill_entry[entry] = 1'b1;
       end
     end
-    refill_bank = '0;
+    refill_free = free != '0;
+
+    lowest_waiting = '0;
+    lowest_lacking = '0;
+    lowest_spare = '0;
     for (int bank = BANKS - 1; bank >= 0; bank--) begin
+      if (waiting_bank[bank]) begin
+        lowest_waiting = '0;
+        lowest_waiting[bank] = 1'b1;
+      end
       if (!reserved_valid[bank]) begin
-        refill_bank = '0;
-        refill_bank[bank] = 1'b1;
+        lowest_lacking = '0;
+        lowest_lacking[bank] = 1'b1;
+      end
+      if (spare_bank[bank]) begin
+        lowest_spare = '0;
+        lowest_spare[bank] = 1'b1;
       end
     end
-    if (refill_entry == '0) begin
-      refill_bank = '0;
+
+    moved_entry = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (lowest_spare[bank]) begin
+        moved_entry = moved_entry | reserved_entry[bank];
+      end
+    end
+
+    refill_bank = '0;
+    donor_bank = '0;
+    if (refill_free) begin
+      refill_bank = waiting_bank != '0 ? lowest_waiting : lowest_lacking;
+    end else if (waiting_bank != '0 && spare_bank != '0) begin
+      refill_bank = lowest_waiting;
+      donor_bank = lowest_spare;
     end
   end
 
@@ -161,12 +205,12 @@ module vpt_miss_table
       reserved_valid <= '0;
       reserved_entry <= '0;
     end else begin
-      reserved <= (reserved & ~allocated) | (refill_bank != '0 ? refill_entry : '0);
+      reserved <= (reserved & ~allocated) | (refill_free && refill_bank != '0 ? refill_entry : '0);
       for (int bank = 0; bank < BANKS; bank++) begin
         if (refill_bank[bank]) begin
           reserved_valid[bank] <= 1'b1;
-          reserved_entry[bank] <= refill_entry;
-        end else if (alloc[bank]) begin
+          reserved_entry[bank] <= refill_free ? refill_entry : moved_entry;
+        end else if (alloc[bank] || donor_bank[bank]) begin
           reserved_valid[bank] <= 1'b0;
           reserved_entry[bank] <= '0;
         end

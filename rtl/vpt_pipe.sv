@@ -134,6 +134,7 @@ module vpt_pipe
   logic [BANKS-1:0]                   bank_predict_hold;
   logic [BANKS-1:0]                   bank_s6_may_join;
   logic [BANKS-1:0]                   bank_s7_may_join;
+  logic [BANKS-1:0]                   bank_may_allocate;
   logic                               join_ok;
 
   logic                               fill_beat;
@@ -384,7 +385,8 @@ module vpt_pipe
       .s7_hold         (bank_s7_hold[bank]),
       .s6_predict_hold (bank_predict_hold[bank]),
       .s6_may_join     (bank_s6_may_join[bank]),
-      .s7_may_join     (bank_s7_may_join[bank])
+      .s7_may_join     (bank_s7_may_join[bank]),
+      .may_allocate    (bank_may_allocate[bank])
     );
 
     always_comb begin
@@ -404,6 +406,7 @@ module vpt_pipe
     .clk               (clk),
     .rst               (rst),
     .alloc             (bank_alloc),
+    .may_allocate      (bank_may_allocate),
     .join_valid        (bank_exit_join),
     .join_entry        (bank_join_entry),
     .join_quads        (bank_quads),

@@ -46,12 +46,7 @@ switch $fault {
     place_pin -pin_name {rq_valid[0]} -layer M5 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   chain_fork {
-    foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
-        $iterm connect [[$block findBTerm {scan_in[4]}] getNet]
-      }
-    }
+    # rewired below, once the chain tracer exists, because port buffers sit in front of the chains
   }
   default { error "unknown fault $fault" }
 }
@@ -399,6 +394,15 @@ proc chain_next {net scan_out} {
     }
   }
   return $found
+}
+
+# Chain 3's first flop moves onto chain 4's input net, which forks chain 4 and cuts chain 3.
+if {$fault eq "chain_fork"} {
+  set first [lindex [chain_next [[$block findBTerm {scan_in[3]}] getNet] {scan_out[3]}] 0]
+  set other [lindex [chain_next [[$block findBTerm {scan_in[4]}] getNet] {scan_out[4]}] 0]
+  set other_net [$other getNet]
+  $first disconnect
+  $first connect $other_net
 }
 
 if {!$cells_placed} {
