@@ -5,8 +5,12 @@ bazaar-vpt design review
 The plan was reviewed against the block specification before design work
 began, by working concrete cases through it and recomputing its budgets. The
 DR rows come from the first version of the plan and the SR rows from a second
-review of the revised plan. Every fix below is in the plan and the interface
-specification, and no requirement was eased.
+review of the revised plan. The CR rows come from a review of the changes made
+during implementation (the moved reservations, the new split of S1 to S3, the
+third reset flop, the dirty unit's columns, and the committed copy with its
+wait states), held on the requirements and the changed plan alone. Every fix
+below is in the plan and the interface specification, and no requirement was
+eased. Rows marked open are still to be fixed.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +192,74 @@ specification, and no requirement was eased.
      - The bias is unsigned, 0 to 15, so the level sum only grows and the
        clamp at 15 is the only one.
      - Bench run ``levels`` (every bias)
+   * - CR-1
+     - The plan said a bank without a reservation keeps a possible miss out of
+       S7, but with the late stall the miss does enter S7 and waits there.
+     - minor
+     - The plan now says the miss waits in S7 and S6 raises the stall a clock
+       ahead, so no later lookup enters the held S7.
+     - Murphi pipeline model (S7 never overrun)
+   * - CR-2
+     - A quad exactly 4,096 texels below its origin, with equal low 12 bits,
+       needs the reverse borrow. With only the forward borrow it would get
+       level 1 instead of 2.
+     - serious
+     - None needed in the RTL, which forms both borrows on each axis. The
+       plan now says so.
+     - Bench run ``levels`` (distances 4,095, 4,096, 8,191, 8,192 and 2^22
+       on both sides of the origin, on each axis)
+   * - CR-3
+     - The plan still had the ready ports gated by the two synchronizer
+       flops, while the interface specification has a third reset flop and a
+       ready flop of their own.
+     - minor
+     - The plan's reset paragraph now matches the interface specification.
+     - Bench run ``core_reset`` (ready low in every reset clock)
+   * - CR-4
+     - Two new pages every clock in one dirty column fill its buffer, since a
+       column writes one word a clock, and the output then runs at half rate
+       although the rate table promised full rate.
+     - minor
+     - The rate row now promises full rate only for pages that repeat, as
+       rasterized traffic does. Writing two words a clock per column would
+       cost a second port per column and was not taken.
+     - Bench run ``workload`` (rasterized pages at full rate)
+   * - CR-5
+     - The plan did not say where the 16 masks of a scanned word wait while
+       ``ds_ready`` is low, so marks looked lost.
+     - minor
+     - None needed in the RTL, which holds the word's masks and advances the
+       walk only when they have left. The plan describes the output stage.
+     - Bench run ``dirty`` (scans with ``ds_ready`` low for long stretches)
+   * - CR-6
+     - The Links section let ``tw_valid`` fall without a transfer while the
+       Output section said it never falls while a transfer waits.
+     - minor
+     - The Links section now agrees: the pause comes only between transfers.
+     - Link assertions of the bench on every run
+   * - CR-7
+     - A fabric reset during a long commit drain clears the committed copy
+       before the core captures it, so the core could take the defaults.
+     - serious
+     - None needed in the RTL, which drops an uncaptured commit as soon as it
+       sees the fabric reset, well before the clear. The interface
+       specification now says so.
+     - Bench run ``fabric_reset`` (reset during a commit). A drain held by an
+       outstanding fill is not yet among its cases, which is listed as a gap.
+   * - CR-8
+     - A ``COMMAND`` or ``SNAPSHOT`` write while the core is held in reset
+       holds the AHB bus for as long as the reset lasts.
+     - serious
+     - Open. The planned fix takes the write at once, keeps it pending in the
+       fabric with its busy bit set, and sends it once the core is back. An
+       in-flight ``COMMIT`` is ended when the fabric sees the core reset.
+     - None yet
+   * - CR-9
+     - After a core reset of a few clocks, the core can take a command
+       request that the fabric has not yet withdrawn, refuse it and count it,
+       although a command in flight at a core reset should be neither
+       carried out nor counted.
+     - minor
+     - Open. The planned fix lets the core take a request only after it has
+       seen that request low since its reset.
+     - None yet

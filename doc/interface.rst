@@ -307,9 +307,9 @@ The ``rq_``, ``tw_``, ``l2_req_``, ``l2_fill_`` and ``ds_`` links follow
 one valid/ready rule. A transfer happens on a rising edge where valid and
 ready are both high. A valid bit, once high, stays high with its payload
 unchanged until its transfer. A ready may change in any clock, whatever the
-valid. There is one exception, at the south port: ``tw_valid`` falls without a
-transfer while the dirty unit has no room for marks, and the same quads return
-on the same lanes, unchanged, when it has room again.
+valid. At the south port ``tw_valid`` can stay low for a clock between two
+transfers while the dirty unit makes room for marks (see Output, order and
+rates), but it never falls while a transfer waits.
 
 On the two multi-lane links a transfer carries every lane whose valid bit is
 high on the transfer edge. Lanes that are low may rise while a transfer is
@@ -480,9 +480,10 @@ Streaming page after its fill     At least 80 quads per 100 lane-clocks over
 L2 requests                       At most one per clock
 Fills                             At most one per clock
 Dirty scan beats                  At most one per clock
-Dirty marks                       Full rate while every output transfer
-                                  carries at most two physical pages in
-                                  each column of dirty banks
+Dirty marks                       Full rate while the pages of the output
+                                  transfers repeat, as rasterized traffic
+                                  does, with at most two pages of a
+                                  transfer in each column of dirty banks
 ================================  ==========================================
 
 Lanes that name one page in a transfer share one lookup. A transfer whose
@@ -501,7 +502,10 @@ row above, with every lane offering the page and ``tw_ready`` high.
 
 Marks go to the dirty banks in two columns, banks 0 to 7 (``ppage[3]`` = 0)
 and banks 8 to 15. Each column takes the marks of two physical pages a clock,
-and the marks of one page in a transfer merge first. A transfer with three or
+and the marks of one page in a transfer merge first. A column writes one word
+a clock, so a stream that brings two new pages to one column every clock
+fills its buffer and then runs at half rate. Pages that repeat merge in the
+buffer and cost no write. A transfer with three or
 four pages in one column needs two clocks there, and the output pauses with
 ``tw_valid`` low before the next transfer is offered. ``tw_valid`` never falls
 while a transfer is waiting for ``tw_ready``, because the room for marks only
@@ -786,7 +790,10 @@ staged register then returns 0, and a counter register returns 0 until the
 next snapshot.
 
 The core ignores the handshakes while the fabric is in reset, and the fabric
-ignores them while the core is in reset. A core that leaves reset while the
+ignores them while the core is in reset. A commit that the core has not yet
+captured when it sees the fabric reset is dropped: the core keeps its set and
+reopens its input. It sees the reset within three core clocks, well inside the
+four fabric clocks before the clear. A core that leaves reset while the
 fabric is in reset waits for the fabric before its reload.
 
 Scan

@@ -57,9 +57,12 @@ S9 address     Tiled address and output register
 
 The bit length of the larger distance equals the bit length of the OR of both
 distances. A level above 0 needs a bit length above 12, so only the high 12
-bits of each distance decide the level before the bias. S1 forms the borrows
-out of the low 12 bits, and S2 subtracts the high bits and encodes one 12-bit
-word. We split S1 to S3 this way after placement showed that the origin
+bits of each distance decide the level before the bias. S1 forms both
+borrows out of the low 12 bits on each axis (``x - ox`` and ``ox - x``), and
+S2 subtracts the high bits in both directions, keeps the one without a borrow
+out, and encodes one 12-bit word. With both borrows, a quad exactly 4,096
+texels below its origin, whose low bits equal the origin's, gets the right
+level. We split S1 to S3 this way after placement showed that the origin
 select and a full 24-bit subtract in one stage could not meet 714 ps.
 
 The crossbars carry page numbers only, L by 17 bits in and L by 14 bits out,
@@ -92,9 +95,11 @@ search and two banks can allocate in one clock. A free list refills one
 reservation a clock, first to a bank whose S6 or S7 lookup may allocate. When
 no entry is free, the refill moves the reservation of a bank that has nothing
 to allocate to a bank that waits for one, so all 16 entries can be live at
-once. A bank without a reservation does not let a possible miss
-into S7. The same rule covers replay room. A transfer whose misses could need
-more staging room than is free stalls the front one clock early.
+once. A possible miss in a bank without a reservation can reach S7, but it
+waits there until a reservation comes, and S6 raises the stall a clock ahead
+of that wait, so no later lookup enters the held S7. The same rule covers
+replay room. A transfer whose misses could need more staging room than is
+free stalls the front one clock early.
 
 An entry sends one L2 request, with its index as the id. Lookups of its page
 that come before the fill join its replay list. Each entry counts the quads
@@ -194,12 +199,15 @@ only ``scan_mode`` is set, to 1, and ``scan_en`` is a timed input at the
 shift clock, because sign-off rejects an inserted enable that holds one value
 in every mode. Both clock ports carry the 100 MHz shift clock in ``shift``.
 
-``core_rst_n`` passes two plain core-clock flops on both edges, and their
-output is the synchronous reset of every core flop, timed as ordinary data.
-Synchronizing the assertion too means a reset can no longer land between two
-edges and tear an SRAM or register write. The synchronized reset gates
-``rq_ready`` and ``l2_fill_ready`` directly, and ``scan_mode`` bypasses the
-two flops in test. ``ahb_hresetn`` is asserted and released synchronously to
+``core_rst_n`` passes two plain core-clock flops on both edges and then a
+third flop, whose output is the synchronous reset of every core flop, timed as
+ordinary data. Synchronizing the assertion too means a reset can no longer
+land between two edges and tear an SRAM or register write. ``rq_ready`` and
+``l2_fill_ready`` are closed by a flop of their own, loaded from the
+synchronizer on the same edge as the reset flop, so they never wait for the
+reset tree. Both ports also stay low through the sweep and the reload, because
+their ready terms are held low there. ``scan_mode`` bypasses all three flops
+in test. ``ahb_hresetn`` is asserted and released synchronously to
 ``ahb_hclk`` by the system, as AMBA asks, so the fabric uses it directly and
 it is timed as an AHB input. The pass-through has no reset.
 

@@ -1312,6 +1312,7 @@ module vpt_tb;
     raster_transfer transfer;
     int lane;
     bit levels_seen[16];
+    int step_distances[6] = '{4095, 4096, 8191, 8192, 4194303, 4194304};
 
     l2.set_latency(4, 40);
     for (int round = 0; round < 2; round++) begin
@@ -1346,6 +1347,36 @@ module vpt_tb;
               send(transfer);
               transfer = new();
               lane = 0;
+            end
+          end
+        end
+      end
+      if (lane != 0) send(transfer);
+      wait_quiet();
+
+      // distances on both sides of each level step, where the low 12 bits of
+      // quad and origin are equal and only the borrow decides
+      lane = 0;
+      transfer = new();
+      for (int view = 0; view < VIEWS; view++) begin
+        foreach (step_distances[step]) begin
+          for (int side = -1; side <= 1; side += 2) begin
+            for (int axis = 0; axis < 2; axis++) begin
+              int origin_x = int'(settings.views[view].origin_x);
+              int origin_y = int'(settings.views[view].origin_y);
+              int x = origin_x + (axis == 0 ? side * step_distances[step] : 0);
+              int y = origin_y + (axis == 1 ? side * step_distances[step] : 0);
+              translation_t where;
+              if (x < 0 || y < 0 || x >= (1 << 24) || y >= (1 << 24)) continue;
+              where = translate(settings, 3'(view), 24'(x), 24'(y));
+              levels_seen[where.level] = 1;
+              transfer.put(lane, 3'(view), 24'(x), 24'(y));
+              lane++;
+              if (lane == LANES) begin
+                send(transfer);
+                transfer = new();
+                lane = 0;
+              end
             end
           end
         end
