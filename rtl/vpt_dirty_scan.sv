@@ -244,7 +244,15 @@ module vpt_dirty_scan
   always_ff @(posedge out_clk) begin
     ds_page <= skid_valid ? skid_page : push_page;
     ds_mask <= skid_valid ? skid_mask : push_mask;
-    ds_last <= skid_valid ? skid_last : push_last;
+  end
+
+  // ds_last is a control output, so it has a reset and stays off the gated clock
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ds_last <= 1'b0;
+    end else if (out_load) begin
+      ds_last <= skid_valid ? skid_last : push_last;
+    end
   end
 
 endmodule
