@@ -93,10 +93,9 @@ set_max_delay $core_period -ignore_clock_latency -from $fabric_registers -to $co
 # Hold between the asynchronous clocks has no meaning, see the bound above.
 set_false_path -hold -from $fabric_registers -to $core_registers
 
-# The core reset is asynchronous at the pin and enters the first stage of the core's reset
-# synchronizer, which needs only a bound of one core period. Its other paths pass the test bypass,
-# which scan_mode holds off in this mode, so they are left untimed. The ? stands for the hierarchy
-# separator, a / in synthesis and a . in the flat netlist.
+# The core reset is asynchronous at the pin and enters only the first stage of the core's reset
+# synchronizer, which needs a bound of one core period. The ? stands for the hierarchy separator,
+# a / in synthesis and a . in the flat netlist.
 set core_reset_sync [get_cells u_core_reset?u_sync?first_stage*]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
 # No hold on the asynchronous reset pin, see the bound above.

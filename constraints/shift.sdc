@@ -29,8 +29,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
 
-# Test mode is on for the whole of shift: the core reset bypasses its synchronizer and the clock
-# gates pass the clock. The scan enable stays a timed input, since it must toggle between shifts.
+# Test mode is on for the whole of shift: the core reset is held off and the clock gates pass
+# the clock. The scan enable stays a timed input, since it must toggle between shifts.
 set_case_analysis 1 [get_ports scan_mode]
 
 # drive and load at every port
@@ -57,7 +57,7 @@ proc port_budget {arrival budget ports} {
   }
 }
 
-# core reset, bypassed to every core register in test mode
+# core reset, into its synchronizer only
 port_budget $core $budget core_rst_n
 
 # raster requests, translated writes, L2, dirty scan and pass-through

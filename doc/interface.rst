@@ -763,8 +763,8 @@ during its sweep and is refused and counted, and the snapshot is carried out.
 A command or snapshot already in flight when the core reset starts is dropped,
 and is neither carried out nor counted.
 
-With ``scan_mode`` = 1 the synchronizer is bypassed and the core reset follows
-``core_rst_n`` directly.
+With ``scan_mode`` = 1 the core reset is held off, so capture clocks never
+clear the core, and every flop is loaded through the scan chains.
 
 Fabric reset
 ------------

@@ -206,8 +206,8 @@ land between two edges and tear an SRAM or register write. ``rq_ready`` and
 ``l2_fill_ready`` are closed by a flop of their own, loaded from the
 synchronizer on the same edge as the reset flop, so they never wait for the
 reset tree. Both ports also stay low through the sweep and the reload, because
-their ready terms are held low there. ``scan_mode`` bypasses all three flops
-in test. ``ahb_hresetn`` is asserted and released synchronously to
+their ready terms are held low there. ``scan_mode`` holds the core reset
+off in test, so the pin reaches only the synchronizer in every mode. ``ahb_hresetn`` is asserted and released synchronously to
 ``ahb_hclk`` by the system, as AMBA asks, so the fabric uses it directly and
 it is timed as an AHB input. The pass-through has no reset.
 

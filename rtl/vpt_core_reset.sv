@@ -28,8 +28,10 @@ module vpt_core_reset (
     rst_q <= rst_sync;
   end
 
-  // test bypass
-  assign rst_next = scan_mode ? ~rst_n_in : rst_sync;
-  assign rst = scan_mode ? ~rst_n_in : rst_q;
+  // Test mode holds the reset off, so capture clocks never clear the core and
+  // the pin reaches only the synchronizer in every mode. A bypass mux here was
+  // built with a redundant term that case analysis could not cut.
+  assign rst_next = rst_sync & ~scan_mode;
+  assign rst = rst_q & ~scan_mode;
 
 endmodule

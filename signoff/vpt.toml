@@ -37,14 +37,8 @@ reason = "the chains are stitched by location after global placement"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
-reason = "the core reset pin is asynchronous and enters its two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in shift, scan_mode bypasses the synchronizer and the pin is timed as an input at the shift clock"
+modes = ["func", "shift"]
+reason = "the core reset pin is asynchronous and enters its two-flop synchronizer, the only load of the pin in both modes"
 
 # fabric to core handshakes
 [[crossing]]
