@@ -1,0 +1,7 @@
+# Options of laypnr's own for the layout stages in flow/, by the procs that those stages call
+
+# The tree builder spends skew on setup unless a limit bounds it, and port registers must stay
+# near the mean arrival.
+proc tree_options {} {
+  return [list -max_skew $::clock_skew_limit]
+}
