@@ -1,4 +1,4 @@
-# vpt: RTL to placed block on ASAP7
+# vpt: RTL to routed block and hand-off views on ASAP7
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -28,7 +28,7 @@ NETLIST := $(BUILD)/synth/vpt.v
 LAYOUT_INPUTS := flow/tech.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(CELL_LISTS)
 STAGE_HELPERS := flow/modes.tcl flow/reports.tcl tools/layout.tcl constraints/shift.sdc
 
-.PHONY: all synth floorplan pdn scan place cts grt route final check-cells check-bad-inputs check-floorplan ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts grt route final eco handoff check-cells check-bad-inputs check-floorplan ci clean FORCE
 all: place
 
 $(BUILD) $(STAMPS) $(LOGS):
@@ -60,12 +60,12 @@ $(NETLIST) $(BUILD)/synth/sync_instances.txt &: $(STAMPS)/synth | $(LOGS)
 synth: $(NETLIST)
 
 # Layout stages
-# layout_stage NAME, DATABASE BEFORE, STAGE SCRIPT, OTHER INPUTS
+# layout_stage NAME, DATABASE BEFORE, STAGE SCRIPT, OTHER INPUTS[, TOOL COMMAND]
 define layout_stage
 $(eval $(call stamp,$(1),$(2) $(3) $(4) $(LAYOUT_INPUTS),$(LAYOUT_VERSION)))
 $(BUILD)/$(1).odb: $(STAMPS)/$(1) | $(LOGS)
 	rm -f $$@
-	$(LAYOUT) -log $(LOGS)/$(1).log $(3) > /dev/null || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
+	$(or $(5),$(LAYOUT)) -log $(LOGS)/$(1).log $(3) > /dev/null || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(NETLIST),flow/floorplan.tcl,flow/macros.tcl flow/pins.tcl))
@@ -74,8 +74,30 @@ $(eval $(call layout_stage,3_scan,$(BUILD)/2_pdn.odb,flow/scan_swap.tcl,$(BUILD)
 $(eval $(call layout_stage,4_place,$(BUILD)/3_scan.odb,flow/place.tcl,))
 $(eval $(call layout_stage,5_cts,$(BUILD)/4_place.odb,flow/cts.tcl,$(STAGE_HELPERS)))
 $(eval $(call layout_stage,6_grt,$(BUILD)/5_cts.odb,flow/grt.tcl,$(STAGE_HELPERS)))
-$(eval $(call layout_stage,7_route,$(BUILD)/6_grt.odb,flow/route.tcl,))
-$(eval $(call layout_stage,8_final,$(BUILD)/7_route.odb,flow/final.tcl,))
+$(eval $(call layout_stage,7_route,$(BUILD)/6_grt.odb,flow/route.tcl,$(STAGE_HELPERS),$(ROUTE_LAYOUT)))
+$(eval $(call layout_stage,8_final,$(BUILD)/7_route.odb,flow/final.tcl,$(STAGE_HELPERS)))
+
+# GDS with the kit's cell layout
+$(BUILD)/%.gds: $(BUILD)/%.odb flow/gds.py
+	$(PYTHON) flow/gds.py $(BUILD)/$*.def $@ > $(LOGS)/$*_gds.log || { tail -n 20 $(LOGS)/$*_gds.log; exit 1; }
+
+# Engineering change on the routed block, from sign-off's parasitics where a run left them
+SIGNOFF_SPEF_DIR ?= build/signoff/vpt/parasitics
+export SIGNOFF_SPEF_DIR
+$(eval $(call layout_stage,9_eco,$(BUILD)/8_final.odb,flow/eco.tcl,$(STAGE_HELPERS) $(BUILD)/8_final.spef $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef),$(ROUTE_LAYOUT)))
+
+# Hand-off views: GDS, abstract, netlist, parasitics, constraints and a timing view per corner
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss tt ff
+HANDOFF_FILES := vpt.lef vpt.v vpt.spef vpt_func.sdc vpt_shift.sdc
+export HANDOFF_DIR := $(HANDOFF)
+$(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) &: $(BUILD)/8_final.odb flow/handoff.tcl flow/modes.tcl | $(LOGS)
+	$(LAYOUT) -log $(LOGS)/handoff.log flow/handoff.tcl > /dev/null || { tail -n 20 $(LOGS)/handoff.log; exit 1; }
+$(HANDOFF)/vpt_%.lib: $(HANDOFF)/vpt.spef flow/views.tcl constraints/func.sdc
+	VIEW_CORNER=$* $(LAYOUT) -log $(LOGS)/view_$*.log flow/views.tcl > /dev/null || { tail -n 20 $(LOGS)/view_$*.log; exit 1; }
+$(HANDOFF)/vpt.gds: $(BUILD)/8_final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
@@ -84,7 +106,9 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/7_route.odb
-final: $(BUILD)/8_final.odb
+final: $(BUILD)/8_final.gds
+eco: $(BUILD)/9_eco.gds
+handoff: $(addprefix $(HANDOFF)/,vpt.gds $(HANDOFF_FILES) $(foreach corner,$(VIEW_CORNERS),vpt_$(corner).lib))
 
 # Checks
 check-cells: $(NETLIST)
@@ -99,6 +123,106 @@ check-bad-inputs: $(NETLIST) $(BUILD)/4_place.odb
 	if CHECK_FAULT=macro_r90 $(LAYOUT) scripts/check_floorplan.tcl; then echo "turned macro passed"; exit 1; fi
 	if CHECK_FAULT=pin_edge $(LAYOUT) scripts/check_floorplan.tcl; then echo "pin off its edge passed"; exit 1; fi
 	if CHECK_FAULT=chain_fork $(LAYOUT) scripts/check_floorplan.tcl; then echo "forked chain passed"; exit 1; fi
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(BUILD)/scan_chains.txt \
+	  --write-swapped $(CHECKS)/bad/swapped.v
+	if $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/bad/swapped.v --chains $(BUILD)/scan_chains.txt \
+	  --sources $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(SIMULATE_GATES)' --out $(CHECKS)/bad/scan_shift; \
+	  then echo "swapped scan inputs passed"; exit 1; fi
+	$(PYTHON) scripts/four_state.py --rtl $(RTL) --write-broken-copy $(CHECKS)/bad/rtl
+	if $(PYTHON) scripts/four_state.py --rtl $(addprefix $(CHECKS)/bad/rtl/,$(notdir $(RTL))) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(SIMULATE)' --out $(CHECKS)/bad/four_state; \
+	  then echo "control flop without reset passed"; exit 1; fi
+	sed '0,/^ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(CHECK_NETLIST) > $(CHECKS)/bad/gate.v
+	if cmp -s $(CHECK_NETLIST) $(CHECKS)/bad/gate.v; then echo "no gate changed"; exit 1; fi
+	if $(EQUIV) --netlist $(CHECKS)/bad/gate.v --synthesized $(NETLIST) --rtl $(RTL) --macros $(MACRO_MODELS) \
+	  --vt $(FLOW_VT) --out $(CHECKS)/bad/equiv; then echo "changed gate passed"; exit 1; fi
+	if $(PYTHON) scripts/rc_correlation.py $(CHECKS)/bad/rc_paths.csv; then echo "path off by 12% passed"; exit 1; fi
+	if $(PYTHON) scripts/stage_margins.py --reports $(CHECKS)/bad/reports --signoff $(CHECKS)/bad/none.json \
+	  --signoff-config signoff/vpt.toml --settings $(CHECKS)/bad/settings.tcl; \
+	  then echo "global route 35 ps off passed"; exit 1; fi
+
+# Own checks of what sign-off does not measure
+# They run on the last layout stage that the run has reached and write into build/checks.
+CHECKS := build/checks/$(subst /,_,$(patsubst build/%,%,$(BUILD)))
+CHECK_STAGE ?= $(lastword 4_place $(basename $(notdir $(sort $(wildcard $(BUILD)/[5-9]_*.odb)))))
+CHECK_NETLIST := $(CHECKS)/$(CHECK_STAGE).v
+CELL_MODELS := $(CHECKS)/cells.v
+MACRO_MODELS := $(sort $(wildcard model/macros/*.sv))
+KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+VT_TAG_LVT := L
+VT_TAG_SLVT := SL
+VT_TAG_RVT := R
+RC_DB ?= $(BUILD)/7_route.odb
+.PHONY: scan-shift four-state equiv rc-correlation layer-rc stage-margins
+
+$(CHECKS) $(CHECKS)/bad:
+	mkdir -p $@
+
+# stitched netlist of a stage, without fill and taps
+$(CHECKS)/%.v: $(BUILD)/%.odb scripts/scan_shift.tcl | $(CHECKS)
+	CHECK_DB=$< CHECK_NETLIST=$@ $(LAYOUT) -log $(CHECKS)/$*_netlist.log scripts/scan_shift.tcl > /dev/null \
+	  || { tail -n 20 $(CHECKS)/$*_netlist.log; exit 1; }
+
+# The kit's cell models come for RVT only, so the simulator reads a copy under the flow's cell names.
+$(CELL_MODELS): $(KIT_MODELS) | $(CHECKS)
+	test -n "$(KIT_MODELS)"
+	rm -f $@.new
+	$(foreach vt,$(FLOW_VT),sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(VT_TAG_$(vt))/g' $(KIT_MODELS) >> $@.new;)
+	mv $@.new $@
+
+scan-shift: $(CHECK_NETLIST) $(CELL_MODELS) $(BUILD)/4_place.odb
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(BUILD)/scan_chains.txt \
+	  --sources $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(SIMULATE_GATES)' --out $(CHECKS)/scan_shift
+
+four-state: $(NETLIST) $(CELL_MODELS)
+	$(PYTHON) scripts/four_state.py --rtl $(RTL) --netlist $(NETLIST) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  --simulator '$(SIMULATE)' --gate-simulator '$(SIMULATE_GATES)' --out $(CHECKS)/four_state
+
+equiv: $(CHECK_NETLIST) $(NETLIST)
+	$(EQUIV) --netlist $(CHECK_NETLIST) --synthesized $(NETLIST) --rtl $(RTL) --macros $(MACRO_MODELS) \
+	  --vt $(FLOW_VT) --stages $(BUILD)/synth/stages --out $(CHECKS)/equiv
+
+# worst paths of the routed block on extracted and on estimated parasitics, a session each
+RC_DIR := $(CHECKS)/rc_correlation
+$(RC_DIR)/paths.csv: $(RC_DB) scripts/rc_correlation.tcl flow/tech.tcl $(wildcard flow/layer_rc.tcl) | $(CHECKS)
+	for parasitics in extracted estimated; do \
+	  RC_PARASITICS=$$parasitics RC_DB=$(RC_DB) RC_OUT=$(RC_DIR) $(LAYOUT) -log $(CHECKS)/rc_$$parasitics.log \
+	    scripts/rc_correlation.tcl > /dev/null || { tail -n 20 $(CHECKS)/rc_$$parasitics.log; exit 1; }; \
+	done
+
+rc-correlation: $(RC_DIR)/paths.csv
+	$(PYTHON) scripts/rc_correlation.py $< --report $(RC_DIR)/summary.txt
+
+# Wire RC fitted to the extraction. A trial run on the first fit sets the signal RC, and the result is
+# written for the technology set-up.
+layer-rc: $(RC_DIR)/paths.csv
+	$(PYTHON) scripts/rc_correlation.py $< --fit $(RC_DIR)/trial_rc.tcl --run $(RC_DB)
+	mkdir -p $(RC_DIR)/trial
+	cp $(RC_DIR)/extracted.csv $(RC_DIR)/trial/
+	RC_TRIAL=$(RC_DIR)/trial_rc.tcl RC_PARASITICS=estimated RC_DB=$(RC_DB) RC_OUT=$(RC_DIR)/trial \
+	  $(LAYOUT) -log $(CHECKS)/rc_trial.log scripts/rc_correlation.tcl > /dev/null \
+	  || { tail -n 20 $(CHECKS)/rc_trial.log; exit 1; }
+	$(PYTHON) scripts/rc_correlation.py $< --trial $(RC_DIR)/trial/paths.csv --fit flow/layer_rc.tcl --run $(RC_DB)
+
+stage-margins: $(BUILD)/8_final.odb
+	$(PYTHON) scripts/stage_margins.py --reports $(BUILD)/reports --signoff build/signoff/vpt/report.json \
+	  --signoff-config signoff/vpt.toml --settings flow/settings.tcl
+
+# Inputs that the checks above must refuse: one path 12% off, and a global route 35 ps from the routed WNS
+$(CHECKS)/bad/rc_paths.csv: | $(CHECKS)/bad
+	awk 'BEGIN { print "startpoint,endpoint,extracted_ps,estimated_ps,slack_ps,faults,same_pins"; \
+	  for (path = 0; path < 2000; path++) printf "a%d,b%d,500.00,%.2f,-10.00,0,1\n", path, path, path == 7 ? 560 : 505 }' \
+	  > $@
+
+$(CHECKS)/bad/settings.tcl: | $(CHECKS)/bad
+	mkdir -p $(@D)/reports
+	printf 'setup_wns_ps -5.0\n' > $(@D)/reports/4_place_summary.txt
+	printf 'setup_wns_ps -12.0\n' > $(@D)/reports/5_cts_summary.txt
+	printf 'setup_wns_ps -45.0\n' > $(@D)/reports/6_grt_summary.txt
+	printf 'setup_wns_ps -10.0\n' > $(@D)/reports/8_final_summary.txt
+	printf '# Kept at zero, since the stages met timing without one.\nset place_setup_margin 0\n' > $@
+
+check-bad-inputs: $(CHECK_NETLIST) $(CELL_MODELS) $(CHECKS)/bad/rc_paths.csv $(CHECKS)/bad/settings.tcl
 
 ci:
 	bash scripts/ci.sh

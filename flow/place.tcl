@@ -31,8 +31,9 @@ puts "port buffers held: $held"
 
 # Pass-through columns
 # The first flop stage of the pass-through stands in the west strip and the second in the east strip,
-# beside their pins, so the bus crosses the macro field once, between the two stages. The strips
-# lie between the core edge and the outer macro columns, and the flops are found from the ports.
+# beside their pins with their port buffers, so the bus crosses the macro field once, between the
+# two stages. The strips lie between the core edge and the outer macro columns, and the cells are
+# found from the ports.
 proc through_buffers {net direction} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -40,13 +41,13 @@ proc through_buffers {net direction} {
     set master [[$inst getMaster] getName]
     if {$direction eq "forward" && [$iterm isInputSignal]} {
       if {[regexp {^(BUF|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend found {*}[through_buffers [[$inst findITerm Y] getNet] forward]
+        lappend found $inst {*}[through_buffers [[$inst findITerm Y] getNet] forward]
       } elseif {[regexp {^(SDFH|DFFHQN)} $master]} {
         lappend found $inst
       }
     } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
       if {[regexp {^(BUF|INV)} $master]} {
-        lappend found {*}[through_buffers [[$inst findITerm A] getNet] backward]
+        lappend found $inst {*}[through_buffers [[$inst findITerm A] getNet] backward]
       } elseif {[regexp {^(SDFH|DFFHQN)} $master]} {
         lappend found $inst
       }
@@ -91,7 +92,7 @@ foreach inst $west_flops {
 foreach inst $east_flops {
   $east_region addInst $inst
 }
-puts "pass-through: [llength $west_flops] flops in the west strip, [llength $east_flops] in the east strip"
+puts "pass-through: [llength $west_flops] cells in the west strip, [llength $east_flops] in the east strip"
 
 # global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed

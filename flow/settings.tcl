@@ -18,3 +18,43 @@ set place_seed 1
 set slew_margin 10
 set cap_margin 10
 set place_setup_margin 0
+
+# clock tree
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_leaf_fanout 20
+# Port registers must stay within 35.7 ps of the mean arrival, and routing adds to the tree's skew.
+set clock_skew_limit 20
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+# The SRAMs are clocked with the registers, within the tolerance. A buffer input far up the tree costs
+# that net about this much per micron of wire, in ps.
+set sram_clock_lead 0
+set sram_clock_tolerance 10
+set sram_wire_cost 0.5
+# A stage's setup margin is what its timing is expected to gain or lose by sign-off, in ps: the stage
+# repairs to it, and its WNS less the margin foretells sign-off. After the tree the placement estimate
+# of the wires came within 2 ps of sign-off's WNS on this block, so this margin is 0.
+set cts_setup_margin 0
+# Hold is repaired again after global routing, so it gets no margin here.
+set cts_hold_margin 0
+
+# global routing
+# The pass-through bus takes over half of the M6 tracks across the macro columns, where M6 is the only
+# horizontal layer, and M4 carries it between the macros. Both keep their full capacity, since with the
+# stock reserve of a quarter the global route overflows there. M2 keeps some back for access to the
+# cells' pins. The vertical layers stay near 40% used and keep the stock reserve.
+set grt_layer_adjustments {M2 0.15 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
+# Global-route parasitics price each guide with its detours at the resistance of its layers, and read
+# 20 to 25 ps pessimistic against sign-off on this block, so the margin is negative.
+set grt_setup_margin -20
+# Hold after global routing came within 5 ps of the extracted hold, and the few ends that then miss
+# are left to the repair on the routed block, so hold gets no margin.
+set grt_hold_margin 0
+
+# power grid, analyzed at the slow corner's supply in V
+set grid_supply 0.63
+
+# engineering change
+# The routed block is timed on extracted parasitics, which sign-off matched within 1 ps, so its repair
+# needs no margin.
+set eco_setup_margin 0
+set eco_hold_margin 0
