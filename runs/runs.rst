@@ -15,7 +15,15 @@ R04     placement   5      -73.0      -2.7      -12.9     n/a       n/a    69,91
 R05     placement   6      -13.8      -0.1      -12.9     n/a       n/a    77,076 / 98,436          25,251
 R06     placement   7      -55.0      -5.3      -10.8     n/a       n/a    84,521 / 107,369         26,628
 R07     placement   5      +30.9      0.0       -12.0     n/a       n/a    70,952 / 90,128          24,044
+R08     clock tree  5      -47.1      -0.2      +0.3      n/a       n/a    70,952 / 104,561         n/a
+R08     global rt.  5      -69.0      -1.8      +0.4      29        n/a    70,952 / 108,173         n/a
+R08     det. route  5      -47.2      -0.3      +0.3      n/a       3,736  70,952 / 112,000         n/a
+R09     placement   5      +25.4      0.0       -13.7     n/a       n/a    70,907 / 90,614          24,059
 ======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
 
-Records: ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06) and
-``r07_placed_timing.rst`` (R07).
+R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
+port buffers held in the side strips; hold after the tree is at the fast corner with propagated
+clocks. R09 is ``make place`` at commit 6e37cc6, with the strip fix.
+
+Records: ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06),
+``r07_placed_timing.rst`` (R07) and ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1).
