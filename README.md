@@ -44,22 +44,38 @@ Verilator, KLayout's Python module, rumur for `make model`, and the tools listed
 
 ## Targets and results
 
-Figures from commit `2f83ff4` unless a row says otherwise; run names refer to `runs/runs.rst`.
+Figures from commit `6e37cc6` unless a row says otherwise; run names refer to `runs/runs.rst`.
 
 | target | required | measured | source |
 |---|---|---|---|
 | hit throughput | 100 quads per 100 lane-clocks | 100 | bench run workload |
 | hit latency | at most 10 clocks | 10 | bench runs |
 | streaming page after its fill | at least 80 | 91 | bench run hot_page |
-| lanes | 4 to 10, nearest 80,000 placed cells | 5 (82,119 placed cells without taps) | R03 to R07 |
-| synthesized cells | at most 110,000 (one sign-off run) | 70,952 | R07 |
-| placed WNS at SS, func, 714 ps | no worse than -36 ps at this stage | +30.9 ps | R07 |
+| RTL coverage | 90% of lines and branches | passes | sign-off coverage, run S1 |
+| lanes | 4 to 10, nearest 80,000 placed cells | 5 (82,119 placed cells without taps, R07) | R03 to R07 |
+| synthesized cells | at most 110,000 (one sign-off run) | 70,907 | R09 |
+| placed WNS at SS, func, 714 ps | no worse than -36 ps at this stage | +25.4 ps | R09 |
 | utilization at floorplan | 60% | 60.0% | floorplan check |
-| outline | 1.6:1, long side east-west | 1.6:1 | floorplan check |
+| outline | 1.6:1, long side east-west | 244.9 x 153.1 um core, 1.600 | floorplan check |
 | SLVT share | at most 35% of cells | 0% (LVT only) | synthesis |
-| sign-off | SIGNOFF PASS | not run on a routed block yet | |
+| port-register skew | within 35.7 ps of the mean | 11.5 ps after the tree, 26.6 ps routed | R08 |
+| clock slew at registers | under 60 ps at the typical corner | 38.3 ps at SS | R08 |
+| static IR drop | 3% per rail | 2.2% at the slow supply; S1 passes | R08, S1 |
+| routed setup WNS | 0 | -47.4 ps | S1 (older RTL, unclean route) |
+| router DRC | 0 | 3,736 violations | R08 |
+| RC correlation | mean within 3%, none over 10% | not measured on a clean route | |
+| stage margins | each stage within 20 ps of sign-off | not measured on a clean route | |
+| sign-off | SIGNOFF PASS | not reached | |
 
 ## Status
 
-Open items are listed in `signoff/pending` and `tb/pending`. The bench run `table_full` fails on an
-RTL fault in the miss table (16 misses with every fill held get only 9 entries).
+The block is not signed off. The RTL, the testbench (twelve runs, all passing), the protocol models
+and the flow through placement are complete, and placement meets timing at 714 ps. Detailed routing
+does not yet come out clean: M6 over the east column of dirty banks is full, because the
+pass-through bus and the dirty scan's gathering of the west banks' read data both cross it (see
+`runs/r08_first_route.rst`). RTL freeze has not been declared.
+
+Open items are listed in `signoff/pending` (the mutant check, which cannot yet judge because the
+no-mutant run of `core_reset` fails on the RTL as Yosys reads it) and in `doc/design_review.rst`
+(two findings on the AHB side, CR-8 and CR-9, are still to be fixed). CI runs the flow to placement,
+not yet through routing.
