@@ -271,8 +271,14 @@ Logic                        47,956    about 0.10        4,796
 Total                        80,000                      about 14,200
 ===========================  ========  ================  ==========
 
-The first synthesis replaces this estimate, and ``LANES`` (planned 8) is then
-set to come nearest 80,000 placed cells. The locked limit is 160,000 cells,
+The first synthesis replaced this estimate. At eight lanes it gave 93,133
+cells and 111,234 placed cells without taps, about 40% over the plan, because
+repair and port buffers add more than we assumed. Trial placements at four to
+seven lanes (runs R03 to R07) cost about 7,700 synthesized and 9,000 placed
+cells a lane, and five lanes come nearest 80,000 with 82,119 placed cells, so
+``LANE_COUNT`` in the package, and with it ``LANES``, is 5. The clock tree and
+the hold buffers then add about 14,000 cells (run R08), most of them hold
+buffers on scan inputs and port data. The locked limit is 160,000 cells,
 twice the plan, because synthesis settings alone move the count by half. One
 sign-off run fits about 110,000 cells on our machine, so CI fails when a
 synthesized netlist has more than that.
