@@ -295,8 +295,11 @@ starting utilization of 60% for cells and macros together:
    height = sqrt(41,690 / 1.6)        = 161.4 um  ->  598 rows of 0.27 um = 161.46 um
    width  = 1.6 x 161.46              = 258.3 um
 
-The first synthesis replaces the cell estimate and the outline is recomputed
-the same way. It is frozen at RTL freeze.
+The floorplan stage recomputes the outline the same way from the cell area it
+measures after linking. At five lanes (run R09) the synthesized cells cover
+about 11,700 um2 by their footprints, which gives a core of 244.9 by 153.1 um
+(aspect 1.600) and a die 2.16 um larger on each side for the grid. The
+outline is frozen at RTL freeze.
 
 .. code-block:: text
 
