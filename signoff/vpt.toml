@@ -74,3 +74,51 @@ from = ["u_registers.u_control.snapshot_count"]
 to = ["u_registers.u_regs.counter_value"]
 gated_by = ["u_registers.u_regs.u_snapshot_ack_sync.q", "u_registers.u_regs.u_core_alive_sync.q"]
 reason = "the snapshot registers stay still from the acknowledge until the next request"
+
+# ports the function does not read
+[[allow]]
+what = "unread_input"
+names = [
+  "l2_fill_data[12]", "l2_fill_data[13]", "l2_fill_data[14]", "l2_fill_data[15]",
+  "l2_fill_data[16]", "l2_fill_data[17]", "l2_fill_data[18]", "l2_fill_data[19]",
+  "l2_fill_data[20]", "l2_fill_data[21]", "l2_fill_data[22]", "l2_fill_data[23]",
+  "l2_fill_data[24]", "l2_fill_data[25]", "l2_fill_data[26]", "l2_fill_data[27]",
+  "l2_fill_data[28]", "l2_fill_data[29]", "l2_fill_data[30]", "l2_fill_data[31]",
+  "l2_fill_data[32]", "l2_fill_data[33]", "l2_fill_data[34]", "l2_fill_data[35]",
+  "l2_fill_data[36]", "l2_fill_data[37]", "l2_fill_data[38]", "l2_fill_data[39]",
+  "l2_fill_data[40]", "l2_fill_data[41]", "l2_fill_data[42]", "l2_fill_data[43]",
+  "l2_fill_data[44]", "l2_fill_data[45]", "l2_fill_data[46]", "l2_fill_data[47]",
+  "l2_fill_data[48]", "l2_fill_data[49]", "l2_fill_data[50]", "l2_fill_data[51]",
+  "l2_fill_data[52]", "l2_fill_data[53]", "l2_fill_data[54]", "l2_fill_data[55]",
+  "l2_fill_data[56]", "l2_fill_data[57]", "l2_fill_data[58]", "l2_fill_data[59]",
+  "l2_fill_data[60]", "l2_fill_data[61]", "l2_fill_data[62]", "l2_fill_data[63]",
+  "l2_fill_data[76]", "l2_fill_data[77]", "l2_fill_data[78]", "l2_fill_data[79]",
+  "l2_fill_data[80]", "l2_fill_data[81]", "l2_fill_data[82]", "l2_fill_data[83]",
+  "l2_fill_data[84]", "l2_fill_data[85]", "l2_fill_data[86]", "l2_fill_data[87]",
+  "l2_fill_data[88]", "l2_fill_data[89]", "l2_fill_data[90]", "l2_fill_data[91]",
+  "l2_fill_data[92]", "l2_fill_data[93]", "l2_fill_data[94]", "l2_fill_data[95]",
+  "l2_fill_data[96]", "l2_fill_data[97]", "l2_fill_data[98]", "l2_fill_data[99]",
+  "l2_fill_data[100]", "l2_fill_data[101]", "l2_fill_data[102]", "l2_fill_data[103]",
+  "l2_fill_data[104]", "l2_fill_data[105]", "l2_fill_data[106]", "l2_fill_data[107]",
+  "l2_fill_data[108]", "l2_fill_data[109]", "l2_fill_data[110]", "l2_fill_data[111]",
+  "l2_fill_data[112]", "l2_fill_data[113]", "l2_fill_data[114]", "l2_fill_data[115]",
+  "l2_fill_data[116]", "l2_fill_data[117]", "l2_fill_data[118]", "l2_fill_data[119]",
+  "l2_fill_data[120]", "l2_fill_data[121]", "l2_fill_data[122]", "l2_fill_data[123]",
+  "l2_fill_data[124]", "l2_fill_data[125]", "l2_fill_data[126]", "l2_fill_data[127]"
+]
+reason = "a page-table entry uses its bits 11:0 (physical page and resident); the rest of each 64-bit entry is reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]"]
+reason = "the registers are words: the byte address in a word and the transfer size are not decoded, and every transfer is taken as a word"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave answers NONSEQ and SEQ alike"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave always answers OKAY, as the block specification asks"
