@@ -2,6 +2,8 @@
 // After scan_start we wait for both merging buffers to empty, then read one word of all
 // 16 banks and clear it in the same clock, since the read returns the old word. The
 // non-zero masks of the word leave in bank order, so pages come out in ascending order.
+// Each column picks its own lowest dirty mask into a register beside it, so only one
+// mask a column crosses the die instead of all 512 read bits.
 // One beat is kept in hand until the next is found, which lets ds_last go on the true last
 // beat, and beats leave through a two-entry output stage so that ds_ready only loads enables.
 module vpt_dirty_scan
@@ -25,12 +27,13 @@ module vpt_dirty_scan
 );
 
   // READ hands the word to the bank port registers, and the banks read it in FETCH.
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     FLUSH,
     READ,
     FETCH,
     EXAMINE,
+    SELECT,
     SEND,
     FINISH,
     LAST
@@ -43,6 +46,11 @@ module vpt_dirty_scan
   logic [DIRTY_BANKS-1:0] next_bank;
   logic [3:0]             next_bank_index;
   logic [63:0]            next_mask;
+  logic [DIRTY_BANKS-1:0] remaining;
+  logic [1:0][63:0]       column_pick;
+  logic [1:0][63:0]       column_mask;
+  logic                   column_load;
+  logic [1:0]             column_clk;
   logic                   take;
   logic                   word_done;
   logic                   last_sent;
@@ -77,12 +85,42 @@ module vpt_dirty_scan
     logic lower_taken;
     lower_taken = 1'b0;
     next_bank_index = '0;
-    next_mask = '0;
     for (int bank = 0; bank < DIRTY_BANKS; bank++) begin
       next_bank[bank] = pending[bank] & ~lower_taken;
       lower_taken = lower_taken | pending[bank];
       next_bank_index = next_bank_index | (next_bank[bank] ? 4'(bank) : 4'd0);
-      next_mask = next_mask | (next_bank[bank] ? read_data[bank] : 64'd0);
+    end
+  end
+
+  assign next_mask = (|pending[DIRTY_BANKS/2-1:0]) ? column_mask[0] : column_mask[1];
+
+  // lowest bank of each column still to send after this clock
+  assign remaining = pending & ~(take ? next_bank : '0);
+
+  always_comb begin
+    for (int column = 0; column < 2; column++) begin
+      logic lower_left;
+      lower_left = 1'b0;
+      column_pick[column] = '0;
+      for (int row = 0; row < DIRTY_BANKS / 2; row++) begin
+        column_pick[column] = column_pick[column] | ((remaining[column * DIRTY_BANKS / 2 + row] & ~lower_left) ? read_data[column * DIRTY_BANKS / 2 + row] : 64'd0);
+        lower_left = lower_left | remaining[column * DIRTY_BANKS / 2 + row];
+      end
+    end
+  end
+
+  assign column_load = (state == SELECT) | take;
+
+  for (genvar column = 0; column < 2; column++) begin : g_column
+    vpt_clock_gate u_column_gate (
+      .clk     (clk),
+      .enable  (column_load),
+      .test_en (test_en),
+      .gclk    (column_clk[column])
+    );
+
+    always_ff @(posedge column_clk[column]) begin
+      column_mask[column] <= column_pick[column];
     end
   end
 
@@ -113,6 +151,9 @@ module vpt_dirty_scan
         next_state = EXAMINE;
       end
       EXAMINE: begin
+        next_state = SELECT;
+      end
+      SELECT: begin
         next_state = SEND;
       end
       SEND: begin
