@@ -72,8 +72,6 @@ module vpt_dirty_scan
   logic [PPAGE_W-1:0]     skid_page;
   logic [63:0]            skid_mask;
   logic                   skid_last;
-  logic                   skid_clk;
-  logic                   out_clk;
 
   // The scan ends on the edge that takes the last beat. last_sent marks that
   // clock, so ds_ready loads one flop here instead of the state register.
@@ -262,29 +260,21 @@ module vpt_dirty_scan
     end
   end
 
-  vpt_clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (skid_load),
-    .test_en (test_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_page <= push_page;
-    skid_mask <= push_mask;
-    skid_last <= push_last;
+  // The skid and output registers load from ds_ready late in the clock, so they hold with a
+  // mux instead of a clock gate, which the tree clocks well ahead of its registers.
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_page <= push_page;
+      skid_mask <= push_mask;
+      skid_last <= push_last;
+    end
   end
 
-  vpt_clock_gate u_out_gate (
-    .clk     (clk),
-    .enable  (out_load),
-    .test_en (test_en),
-    .gclk    (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    ds_page <= skid_valid ? skid_page : push_page;
-    ds_mask <= skid_valid ? skid_mask : push_mask;
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      ds_page <= skid_valid ? skid_page : push_page;
+      ds_mask <= skid_valid ? skid_mask : push_mask;
+    end
   end
 
   // ds_last is a control output, so it has a reset and stays off the gated clock

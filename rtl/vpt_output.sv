@@ -100,7 +100,8 @@ module vpt_output
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_s8
     vpt_stall_register #(
-      .WIDTH (PPAGE_W + 12 + 4 + DEPTH_W)
+      .WIDTH (PPAGE_W + 12 + 4 + DEPTH_W),
+      .GATED (0)
     ) u_s8 (
       .clk     (clk),
       .test_en (test_en),
@@ -230,7 +231,8 @@ module vpt_output
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_row
     vpt_stall_register #(
-      .WIDTH (PPAGE_W + 12 + 4 + DEPTH_W)
+      .WIDTH (PPAGE_W + 12 + 4 + DEPTH_W),
+      .GATED (0)
     ) u_head (
       .clk     (clk),
       .test_en (test_en),
@@ -241,7 +243,8 @@ module vpt_output
     );
 
     vpt_stall_register #(
-      .WIDTH (PPAGE_W + 12 + 4 + DEPTH_W)
+      .WIDTH (PPAGE_W + 12 + 4 + DEPTH_W),
+      .GATED (0)
     ) u_skid (
       .clk     (clk),
       .test_en (test_en),
