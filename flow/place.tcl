@@ -144,6 +144,38 @@ proc snake {flops rows} {
   return $order
 }
 
+# Flops behind one clock gate shift as one run of the chain, placed in the walk at their centre, so
+# that few scan paths cross from one gated branch of the tree to another and need hold buffers.
+proc gate_runs {flops rows} {
+  set groups {}
+  foreach flop $flops {
+    set net [[[lindex $flop 2] findITerm CLK] getNet]
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [[$iterm getInst] getName]
+      }
+    }
+    dict lappend groups $gate $flop
+  }
+  set items {}
+  dict for {gate members} $groups {
+    if {$gate eq "" || [llength $members] == 1} {
+      lappend items {*}$members
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set count [llength $members]
+    lappend items [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [snake $members 1]]
+  }
+  return [concat {*}[snake $items $rows]]
+}
+
 proc net_of {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -222,10 +254,10 @@ set chains {}
 foreach entry [lsort -integer -index 1 $chain_pins] {
   set first [expr {$band * $count / $core_chain_count}]
   set last [expr {($band + 1) * $count / $core_chain_count - 1}]
-  dict set chains [lindex $entry 0] [snake [lrange $core_flops $first $last] $chain_rows]
+  dict set chains [lindex $entry 0] [gate_runs [lrange $core_flops $first $last] $chain_rows]
   incr band
 }
-dict set chains $fabric_chain [snake $fabric_flops $chain_rows]
+dict set chains $fabric_chain [gate_runs $fabric_flops $chain_rows]
 
 set buffer_master [$db findMaster $port_buffer]
 set scan_en_net [[$block findBTerm scan_en] getNet]
