@@ -244,22 +244,32 @@ eased. Rows marked open are still to be fixed.
      - None needed in the RTL, which drops an uncaptured commit as soon as it
        sees the fabric reset, well before the clear. The interface
        specification now says so.
-     - Bench run ``fabric_reset`` (reset during a commit). A drain held by an
-       outstanding fill is not yet among its cases, which is listed as a gap.
+     - Bench run ``fabric_reset`` (reset during a commit, and during a
+       commit whose drain is held by an outstanding fill, after which every
+       quad must leave with the old set)
    * - CR-8
      - A ``COMMAND`` or ``SNAPSHOT`` write while the core is held in reset
        holds the AHB bus for as long as the reset lasts.
      - serious
-     - Open. The planned fix takes the write at once, keeps it pending in the
-       fabric with its busy bit set, and sends it once the core is back. An
-       in-flight ``COMMIT`` is ended when the fabric sees the core reset.
-     - None yet
+     - The write completes at once and waits in the fabric with its busy bit
+       set until the core runs, and is then carried out. A later write
+       replaces a waiting command. Writes wait only behind a request already
+       sent, which a core reset ends, as it ends a ``COMMIT`` in flight.
+     - Bench run ``core_reset`` (writes during a reset of 400 clocks without
+       wait states, a scan written during the init sweep carried out, two
+       scans during a reset giving one, a commit held by an outstanding fill
+       ended by a reset). Bench run ``commands`` (a command behind one in
+       flight waits)
    * - CR-9
      - After a core reset of a few clocks, the core can take a command
        request that the fabric has not yet withdrawn, refuse it and count it,
        although a command in flight at a core reset should be neither
        carried out nor counted.
      - minor
-     - Open. The planned fix lets the core take a request only after it has
-       seen that request low since its reset.
-     - None yet
+     - The core takes a command request only after it has seen it low since
+       its reset. A request still high after the reset is acknowledged
+       without being carried out or counted, so the handshake ends even if
+       the fabric never saw the reset.
+     - Bench run ``core_reset`` (six resets of three clocks around a
+       ``COMMAND`` write, then no scan, ``CNT_REFUSED`` at 0, the busy bit
+       back to 0 and the next command carried out)

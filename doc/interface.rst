@@ -626,8 +626,10 @@ Access "s" marks a staged register and "c" a counter copy. *w* is the view,
 Bit    Name                   Set while
 =====  =====================  ============================================
 0      commit busy            a commit handshake is not back to idle
-1      command busy           a command handshake is not back to idle
-2      snapshot busy          a snapshot handshake is not back to idle
+1      command busy           a command waits in the fabric or its
+                              handshake is not back to idle
+2      snapshot busy          a snapshot waits in the fabric or its
+                              handshake is not back to idle
 3      core running           the core is out of reset and has finished its
                               init sweep and reload
 4      scan active            a dirty scan runs
@@ -699,6 +701,14 @@ instant. The fabric then copies them into the counter registers that AHB
 reads, and ``STATUS`` bit 2 falls. The counter registers change only at a
 snapshot or a fabric reset.
 
+The fabric sends a command or a snapshot only while the core is running
+(``STATUS`` bit 3). One written while the core is not running completes at
+once and waits in the fabric, with its busy bit set, and is sent once the
+core runs. It is therefore carried out, not refused. The fabric keeps one
+waiting command and one waiting snapshot. A later ``COMMAND`` write of 1 or
+2 replaces the waiting command, other values leave it in place, and a
+second ``SNAPSHOT`` write merges with the waiting one.
+
 Wait states
 -----------
 
@@ -707,9 +717,9 @@ The slave holds ``ahb_hreadyout`` low in these cases only:
 * a write to ``COMMIT`` while a commit is in flight, until that commit is
   complete,
 * a write to ``COMMAND`` or ``SNAPSHOT`` while the previous one of its kind
-  is in flight, until it is complete,
-* a write to ``COMMAND`` or ``SNAPSHOT`` while the core is in reset or in
-  the first 32 clocks of its init sweep,
+  has been sent to the core and its handshake is not back to idle, which
+  takes a few clocks of a running core and ends when the fabric sees a core
+  reset,
 * every transfer after a fabric reset until the delayed clear has happened
   (see Resets).
 
@@ -757,11 +767,23 @@ address use the committed set. A fill taken in the first clock
 been sent since the reset. A scan right after the reset sends the single zero
 beat. A commit written during the core reset has already updated the committed
 copy, so the core takes the new set with its reload. A write to ``COMMAND``
-or ``SNAPSHOT`` while the core is in reset, or in the first 32 clocks of its
-init sweep, waits until the core is back. The command then reaches the core
-during its sweep and is refused and counted, and the snapshot is carried out.
-A command or snapshot already in flight when the core reset starts is dropped,
-and is neither carried out nor counted.
+or ``SNAPSHOT`` during the core reset or the init sweep completes without
+wait states and is carried out once the core runs (see Commit, commands and
+snapshot).
+
+A command, snapshot or commit that the fabric has already sent when the core
+reset starts is ended as soon as the fabric sees the reset, up to three
+``ahb_hclk`` clocks later, and its busy bit falls without waiting for the
+core. The command or snapshot is dropped, and is neither carried out nor
+counted. This also applies to a write completed in those three clocks while
+bit 3 still reads 1. The set of an ended commit is already in the committed
+copy, so the reload after the reset takes it.
+
+After a short reset the core can still see a command request that the fabric
+raised before the reset. The core therefore takes a command request only
+after it has seen the request low since its reset. A request that is still
+high when the reset ends is acknowledged without being carried out or
+counted, so the handshake completes even if the fabric never saw the reset.
 
 With ``scan_mode`` = 1 the core reset is held off, so capture clocks never
 clear the core, and every flop is loaded through the scan chains.
@@ -879,6 +901,9 @@ Where requests meet
        set in the core.
    * - First access after a core reset
      - The first quad is taken in the first clock of ``rq_ready`` and misses.
+   * - ``COMMAND`` or ``SNAPSHOT`` during a core reset
+     - The write completes at once. The fabric keeps the latest command and
+       one snapshot, and sends them once the core runs.
    * - First access after a fabric reset
      - It completes, with wait states only until the delayed clear, and
        reads 0 from every staged register.

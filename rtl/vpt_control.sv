@@ -95,7 +95,10 @@ module vpt_control
   logic sweep_end;
   logic scan_begin;
 
+  logic command_seen;
+  logic command_armed;
   logic command_take;
+  logic command_stale;
   logic command_busy;
   logic command_accept;
   logic command_refuse;
@@ -321,15 +324,29 @@ module vpt_control
   end
 
   // commands
-  assign command_take = command_req_sync & fabric_up_sync & ~command_ack & core_alive;
+  assign command_seen = command_req_sync & fabric_up_sync & ~command_ack;
+  assign command_take = command_seen & command_armed;
+  assign command_stale = command_seen & ~command_armed;
   assign command_busy = (state != STATE_RUN) | commit_offer | command_pending;
   assign command_accept = command_take & ~command_busy;
   assign command_refuse = command_take & command_busy;
 
+  // A request that is still up when a short reset ends was raised before it, so we take only one
+  // that we have seen low since the reset. A stale one is acknowledged without being carried out or
+  // counted, to finish the handshake even if the fabric never saw the reset. The synchronizer reads
+  // 0 for two clocks after the reset, so low counts only once core_alive is up.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_armed <= 1'b0;
+    end else if (~command_req_sync & core_alive) begin
+      command_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       command_ack <= 1'b0;
-    end else if (command_take) begin
+    end else if (command_take | command_stale) begin
       command_ack <= 1'b1;
     end else if (~command_req_sync) begin
       command_ack <= 1'b0;

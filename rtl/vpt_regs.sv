@@ -89,7 +89,11 @@ module vpt_regs
   logic snapshot_busy;
   logic commit_write;
   logic command_write;
+  logic command_waiting;
+  logic command_send;
   logic snapshot_write;
+  logic snapshot_waiting;
+  logic snapshot_send;
   logic reload_serve;
   logic snapshot_capture;
 
@@ -190,21 +194,21 @@ module vpt_regs
 
   // wait states
   assign commit_busy = commit_req | commit_ack_sync;
-  assign command_busy = command_req | command_ack_sync;
-  assign snapshot_busy = snapshot_req | snapshot_ack_sync;
+  assign command_busy = command_waiting | command_req | command_ack_sync;
+  assign snapshot_busy = snapshot_waiting | snapshot_req | snapshot_ack_sync;
 
-  // Commands and snapshots also wait while the core is down, because the logic that serves them is
-  // in reset. HWDATA arrives too late to steer HREADYOUT, so every write to these registers waits
-  // alike, whatever its value.
+  // A command or snapshot waits only behind one already sent to the core, which a running core
+  // answers within a few clocks and a core reset ends. HWDATA arrives too late to steer HREADYOUT,
+  // so every write to these registers waits alike, whatever its value.
   always_comb begin
     hold = clear_pending;
     if (data_write & is_commit & commit_busy) begin
       hold = 1'b1;
     end
-    if (data_write & is_command & (command_busy | ~core_alive_sync)) begin
+    if (data_write & is_command & (command_req | command_ack_sync)) begin
       hold = 1'b1;
     end
-    if (data_write & is_snapshot & (snapshot_busy | ~core_alive_sync)) begin
+    if (data_write & is_snapshot & (snapshot_req | snapshot_ack_sync)) begin
       hold = 1'b1;
     end
   end
@@ -291,10 +295,22 @@ module vpt_regs
 
   // command
   assign command_write = write_done & is_command & ((hwdata == 32'd1) | (hwdata == 32'd2));
+  assign command_send = (command_write | command_waiting) & core_running_sync & core_alive_sync &
+                        ~command_ack_sync;
 
   always_ff @(posedge clk) begin
     if (command_write) begin
       command_code <= hwdata[1:0];
+    end
+  end
+
+  // A command written while the core is not running waits here, and a later write replaces it.
+  // It goes out once the core runs, since the core would refuse it during its init sweep.
+  always_ff @(posedge clk) begin
+    if (fabric_rst | command_send) begin
+      command_waiting <= 1'b0;
+    end else if (command_write) begin
+      command_waiting <= 1'b1;
     end
   end
 
@@ -305,21 +321,31 @@ module vpt_regs
       command_req <= 1'b0;
     end else if (command_req & command_ack_sync) begin
       command_req <= 1'b0;
-    end else if (command_write) begin
+    end else if (command_send) begin
       command_req <= 1'b1;
     end
   end
 
   // snapshot
   assign snapshot_write = write_done & is_snapshot & hwdata[0];
+  assign snapshot_send = (snapshot_write | snapshot_waiting) & core_running_sync & core_alive_sync &
+                         ~snapshot_ack_sync;
   assign snapshot_capture = snapshot_req & snapshot_ack_sync & core_alive_sync;
+
+  always_ff @(posedge clk) begin
+    if (fabric_rst | snapshot_send) begin
+      snapshot_waiting <= 1'b0;
+    end else if (snapshot_write) begin
+      snapshot_waiting <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fabric_rst | ~core_alive_sync) begin
       snapshot_req <= 1'b0;
     end else if (snapshot_capture) begin
       snapshot_req <= 1'b0;
-    end else if (snapshot_write) begin
+    end else if (snapshot_send) begin
       snapshot_req <= 1'b1;
     end
   end
