@@ -174,6 +174,7 @@ foreach entry $sram_buffers {
   $buffer setDoNotTouch 1
 }
 puts "SRAM clock buffers: $index, $moved of them moved to an earlier or later net"
+global_connect
 
 # Repair
 estimate_parasitics -placement

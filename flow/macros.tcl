@@ -92,8 +92,10 @@ foreach inst $page_banks {
   incr index
 }
 
-# Replay buffer faces east, towards the miss table and the L2 port
-set replay_pitch [snap_y $replay_height up]
+# Replay buffer faces east, towards the miss table and the L2 port. Its parts stand half a channel
+# apart, since stacked edge to edge they closed M2 and M4 over 84 um and the router left its
+# violations over the column.
+set replay_pitch [snap_y [expr {$replay_height + $channel / 2}] up]
 set replay_y [snap_y [expr {$core_mid_y - (2 * $replay_pitch + $replay_height) / 2}]]
 set index 0
 foreach inst $replay_parts {
@@ -105,7 +107,11 @@ foreach inst $replay_parts {
 set dirty_width [[[lindex $dirty_banks 0] getMaster] getWidth]
 set dirty_height [[[lindex $dirty_banks 0] getMaster] getHeight]
 set dirty_pitch [snap_y $dirty_height up]
-set dirty_y [snap_y [expr {$core_mid_y - (3 * $dirty_pitch + $dirty_height) / 2}]]
+# The two southern pairs stand on the core's south edge and the two northern pairs hang from its
+# north edge, which leaves one band at mid-height where M2 and M4 cross the columns. Stacked
+# evenly, the columns left M6 alone to carry the pass-through and every other east-west wire.
+set dirty_south [snap_y $core_y0 up]
+set dirty_north [snap_y [expr {$core_y1 - $dirty_height - $dirty_pitch}]]
 set west_x0 [snap_x [expr {$core_x0 + $strip}] up]
 set west_x1 [snap_x [expr {$west_x0 + $dirty_width + $channel}] up]
 set east_x1 [snap_x [expr {$core_x1 - $strip - $dirty_width}]]
@@ -113,7 +119,7 @@ set east_x0 [snap_x [expr {$east_x1 - $channel - $dirty_width}]]
 set index 0
 foreach inst $dirty_banks {
   set pair [expr {($index % 8) / 2}]
-  set y [expr {$dirty_y + (3 - $pair) * $dirty_pitch}]
+  set y [expr {$pair < 2 ? $dirty_north + (1 - $pair) * $dirty_pitch : $dirty_south + (3 - $pair) * $dirty_pitch}]
   if {$index < 8} {
     set x [expr {$index % 2 ? $west_x1 : $west_x0}]
   } else {
@@ -130,6 +136,8 @@ puts "side gaps: west [microns $west_gap] um, east [microns $east_gap] um"
 if {$west_gap < $channel || $east_gap < $channel} {
   error "side gaps under [microns $channel] um: the core is too narrow for the macro columns"
 }
-if {$dirty_y < $core_y0 || $dirty_y + 3 * $dirty_pitch + $dirty_height > $core_y1} {
+set dirty_band [expr {$dirty_north - $dirty_south - $dirty_pitch - $dirty_height}]
+puts "band across the dirty columns: [microns $dirty_band] um"
+if {$dirty_band < 0 || $dirty_north + $dirty_pitch + $dirty_height > $core_y1} {
   error "dirty columns do not fit the core height"
 }

@@ -313,6 +313,9 @@ close $chain_file
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 
+# supplies of the chain buffers
+global_connect
+
 # legal placement
 detailed_placement
 

@@ -50,7 +50,7 @@ proc count_overflow {file} {
 # Markers in a report of the router's checker
 proc count_markers {file} {
   if {![file exists $file]} {
-    return 0
+    error "no router report $file"
   }
   set stream [open $file]
   set count [regexp -all -line {^\s*violation type:} [read $stream]]

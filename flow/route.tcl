@@ -13,8 +13,16 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # Routing
+# A call that stops with violations left goes on from its own wires when called again.
+set route_calls 3
 file delete $report_dir/7_route_drc.rpt
 detailed_route -output_drc $report_dir/7_route_drc.rpt -verbose 1
+set markers [count_markers $report_dir/7_route_drc.rpt]
+for {set call 2} {$markers && $call <= $route_calls} {incr call} {
+  puts "detailed route call $call, from $markers violations"
+  detailed_route -output_drc $report_dir/7_route_drc.rpt -verbose 1
+  set markers [count_markers $report_dir/7_route_drc.rpt]
+}
 
 # The ASAP7 technology LEF has no antenna rules, so this check can find nothing. It stays to show that
 # no rule was skipped.
@@ -25,14 +33,15 @@ puts "antenna violations: $antenna_violations"
 write_db $build_dir/7_route.odb
 write_def $build_dir/7_route.def
 
-# A route that leaves violations has shorts and opens that the extraction refuses, so it stops here.
-set markers [count_markers $report_dir/7_route_drc.rpt]
+# A route that leaves violations has shorts and opens that the extraction refuses, so its timing
+# waits for the final stage. The route check then fails unless the violations are listed as open.
 if {$markers} {
   set summary [open $report_dir/7_route_summary.txt w]
   puts $summary "router_violations $markers"
   puts $summary "cells [llength [$block getInsts]]"
   close $summary
-  error "the router left $markers violations, listed in $report_dir/7_route_drc.rpt"
+  puts "the router left $markers violations, listed in $report_dir/7_route_drc.rpt"
+  return
 }
 
 # Timing on extracted parasitics
