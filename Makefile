@@ -224,6 +224,72 @@ $(CHECKS)/bad/settings.tcl: | $(CHECKS)/bad
 
 check-bad-inputs: $(CHECK_NETLIST) $(CELL_MODELS) $(CHECKS)/bad/rc_paths.csv $(CHECKS)/bad/settings.tcl
 
+# Routed checks
+# They judge the last routed stage as it stands and never start a route, so without a routed
+# database they fail.
+ROUTE_STAGE ?= $(lastword 7_route $(basename $(notdir $(sort $(wildcard $(BUILD)/[7-9]_*.odb)))))
+ROUTE_CHECKS := $(CHECKS)/route
+ROUTE_BAD := $(ROUTE_CHECKS)/bad
+ROUTE_CHECK = CHECK_DB=$(BUILD)/$(ROUTE_STAGE).odb $(LAYOUT) scripts/check_route.tcl
+.PHONY: check-route check-netlist
+
+check-route: | $(CHECKS)
+	CHECK_OUT=$(ROUTE_CHECKS) $(ROUTE_CHECK)
+
+# the netlist and cell models that the checks after routing share, made once before they start
+check-netlist: $(CHECK_NETLIST) $(CELL_MODELS)
+
+# Bad inputs of the route check: NAME, settings, the checks that must fail, files it reads. Each runs
+# against a pending list without the route rows.
+define route_bad_input
+ROUTE_BAD_INPUTS += $(ROUTE_BAD)/$(1).log
+$(ROUTE_BAD)/$(1).log: $(ROUTE_BAD)/pending $(4) FORCE
+	if CHECK_OUT=$(ROUTE_BAD)/$(1) CHECK_PENDING=$(ROUTE_BAD)/pending $(2) $(ROUTE_CHECK) > $$@.new 2>&1; then \
+	  echo "$(1): the route check passed"; exit 1; fi
+	$(foreach check,$(3),grep -q '^FAIL $(check):' $$@.new || { echo "$(1): $(check) did not fail"; exit 1; };)
+	mv $$@.new $$@
+endef
+$(eval $(call route_bad_input,macro_turned,CHECK_FAULT=macro_turned,macros))
+$(eval $(call route_bad_input,macro_moved,CHECK_FAULT=macro_moved,macros))
+$(eval $(call route_bad_input,wire_removed,CHECK_FAULT=wire_removed,routing))
+$(eval $(call route_bad_input,cell_moved,CHECK_FAULT=cell_moved,placement opens drc))
+$(eval $(call route_bad_input,supply_cut,CHECK_FAULT=supply_cut,supply))
+$(eval $(call route_bad_input,unmatched,CHECK_FUNC_SDC=$(ROUTE_BAD)/unmatched.sdc,constraints,$(ROUTE_BAD)/unmatched.sdc))
+$(eval $(call route_bad_input,unconstrained,CHECK_FUNC_SDC=$(ROUTE_BAD)/unconstrained.sdc,endpoints_func,$(ROUTE_BAD)/unconstrained.sdc))
+$(eval $(call route_bad_input,uncertainty,CHECK_FUNC_SDC=$(ROUTE_BAD)/uncertainty.sdc,setup_func_ss hold_func_ff,$(ROUTE_BAD)/uncertainty.sdc))
+$(eval $(call route_bad_input,pending_rows,CHECK_PENDING=$(ROUTE_BAD)/rows.pending,pending,$(ROUTE_BAD)/rows.pending))
+
+$(ROUTE_BAD):
+	mkdir -p $@
+
+$(ROUTE_BAD)/pending: signoff/pending | $(ROUTE_BAD)
+	sed '/^route_/d' $< > $@
+
+# a row without its figure, and one that names a corner the flow does not time
+$(ROUTE_BAD)/rows.pending: $(ROUTE_BAD)/pending
+	cp $< $@
+	echo 'route_drc the count is missing' >> $@
+	echo 'route_setup_func_tt -3 no such corner' >> $@
+
+# a query that finds nothing, and a constraint given an empty list
+$(ROUTE_BAD)/unmatched.sdc: constraints/func.sdc | $(ROUTE_BAD)
+	cp $< $@
+	echo 'set_false_path -from [get_cells no_such_instance]' >> $@
+	echo 'set_clock_uncertainty -setup 1 [get_clocks -quiet no_such_clock]' >> $@
+
+# the fabric registers on a clock held at 0
+$(ROUTE_BAD)/unconstrained.sdc: constraints/func.sdc | $(ROUTE_BAD)
+	cp $< $@
+	echo 'set_case_analysis 0 [get_ports ahb_hclk]' >> $@
+
+# a nanosecond of uncertainty on the core clock for setup and for hold
+$(ROUTE_BAD)/uncertainty.sdc: constraints/func.sdc | $(ROUTE_BAD)
+	cp $< $@
+	echo 'set_clock_uncertainty -setup 1000 [get_clocks core_clk]' >> $@
+	echo 'set_clock_uncertainty -hold 1000 [get_clocks core_clk]' >> $@
+
+check-bad-inputs: $(ROUTE_BAD_INPUTS)
+
 ci:
 	bash scripts/ci.sh
 
