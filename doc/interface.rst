@@ -704,10 +704,13 @@ snapshot or a fabric reset.
 The fabric sends a command or a snapshot only while the core is running
 (``STATUS`` bit 3). One written while the core is not running completes at
 once and waits in the fabric, with its busy bit set, and is sent once the
-core runs. It is therefore carried out, not refused. The fabric keeps one
+core runs. The fabric keeps one
 waiting command and one waiting snapshot. A later ``COMMAND`` write of 1 or
-2 replaces the waiting command, other values leave it in place, and a
-second ``SNAPSHOT`` write merges with the waiting one.
+2 replaces the waiting command, which is then neither carried out nor
+counted, other values leave it in place, and a second ``SNAPSHOT`` write
+merges with the waiting one. A waiting command still meets the core's own
+rules when it arrives, so it is refused and counted if a commit reaches the
+core in the same clock.
 
 Wait states
 -----------
@@ -773,11 +776,14 @@ snapshot).
 
 A command, snapshot or commit that the fabric has already sent when the core
 reset starts is ended as soon as the fabric sees the reset, up to three
-``ahb_hclk`` clocks later, and its busy bit falls without waiting for the
-core. The command or snapshot is dropped, and is neither carried out nor
-counted. This also applies to a write completed in those three clocks while
-bit 3 still reads 1. The set of an ended commit is already in the committed
-copy, so the reload after the reset takes it.
+``ahb_hclk`` clocks later. A command that the core had not yet acknowledged
+goes back to waiting in the fabric and is sent once the core runs, so one
+written in those three clocks while bit 3 still reads 1 is carried out too.
+A command that the core had acknowledged is dropped, since the core may have
+acted on part of it, and its busy bit falls. A snapshot is always asked for
+again once the core runs, and then copies the cleared counters. The set of an
+ended commit is already in the committed copy, so the reload after the reset
+takes it.
 
 After a short reset the core can still see a command request that the fabric
 raised before the reset. The core therefore takes a command request only

@@ -138,14 +138,18 @@ built.
 
 The two columns of banks stand about 250 um apart, so each column has its own
 input registers (enables, address, data and mask) placed beside it, and the
-sweep is registered there too. The scan's beats leave through a two-entry
-output stage, so ``ds_ready`` loads only that stage.
+sweep is registered there too. During a scan each column also picks its own
+lowest non-zero mask into a register beside it, so one 64-bit mask a column
+crosses the die instead of all 512 read bits. The scan's beats leave through
+a two-entry output stage, which holds with muxes rather than clock gates,
+so ``ds_ready`` loads only that stage and meets no early gate clock.
 
 A scan first closes the input and waits until every accepted quad has left
 and no miss entry is live, then empties the merging buffers and walks the
-2,048 pages, one word of all sixteen banks every four clocks. A mark can
-therefore never meet the scan's clear on a word, and the banks need no merged
-mark-and-clear write. An empty scan takes 515 clocks.
+2,048 pages, one word of all sixteen banks every five clocks (read, fetch,
+examine, pick, send). A mark can therefore never meet the scan's clear on a
+word, and the banks need no merged mark-and-clear write. An empty scan takes
+643 clocks.
 
 Registers and crossings
 =======================

@@ -204,7 +204,8 @@ module vpt_dirty_group
 
   // A transfer may come in the next clock when the tail will be free at its end.
   // The tail is taken to be busy whenever room is given now, because the marks
-  // themselves arrive too late in the clock to be counted.
+  // themselves arrive too late in the clock to be counted. Room that was given and
+  // not used stays, since tw_valid must not fall while a transfer waits.
   assign tail_next_busy = mark_room | tail_hold;
   assign head_next_busy = tail_move | (head_busy & ~head_done);
   assign head_next_leaves = &next_fits & &accept_next;
@@ -213,7 +214,7 @@ module vpt_dirty_group
     if (rst) begin
       mark_room <= 1'b0;
     end else begin
-      mark_room <= ~tail_next_busy | ~head_next_busy | head_next_leaves;
+      mark_room <= (mark_room & ~|mark_valid) | ~tail_next_busy | ~head_next_busy | head_next_leaves;
     end
   end
 

@@ -305,17 +305,19 @@ module vpt_regs
   end
 
   // A command written while the core is not running waits here, and a later write replaces it.
-  // It goes out once the core runs, since the core would refuse it during its init sweep.
+  // It goes out once the core runs, since the core would refuse it during its init sweep. One that
+  // the core had not acknowledged when it went down comes back here too, because the fabric learns
+  // of the reset a few clocks late and may have sent it into the reset.
   always_ff @(posedge clk) begin
     if (fabric_rst | command_send) begin
       command_waiting <= 1'b0;
-    end else if (command_write) begin
+    end else if (command_write | (command_req & ~command_ack_sync & ~core_alive_sync)) begin
       command_waiting <= 1'b1;
     end
   end
 
-  // A command in flight when the core goes down is dropped, never sent again. The core may have
-  // acted on it before its reset.
+  // A command that the core acknowledged before it went down is dropped, never sent again. The core
+  // may have acted on it before its reset.
   always_ff @(posedge clk) begin
     if (fabric_rst | ~core_alive_sync) begin
       command_req <= 1'b0;
@@ -332,10 +334,11 @@ module vpt_regs
                          ~snapshot_ack_sync;
   assign snapshot_capture = snapshot_req & snapshot_ack_sync & core_alive_sync;
 
+  // A snapshot cut short by a core reset is asked for again, which only copies the fresh counters.
   always_ff @(posedge clk) begin
     if (fabric_rst | snapshot_send) begin
       snapshot_waiting <= 1'b0;
-    end else if (snapshot_write) begin
+    end else if (snapshot_write | (snapshot_req & ~core_alive_sync)) begin
       snapshot_waiting <= 1'b1;
     end
   end
