@@ -271,5 +271,50 @@ eased. Rows marked open are still to be fixed.
        without being carried out or counted, so the handshake ends even if
        the fabric never saw the reset.
      - Bench run ``core_reset`` (six resets of three clocks around a
-       ``COMMAND`` write, then no scan, ``CNT_REFUSED`` at 0, the busy bit
-       back to 0 and the next command carried out)
+       ``COMMAND`` write, then at most one scan, sent again by the fabric,
+       ``CNT_REFUSED`` at 0, the busy bit back to 0 and the next command
+       carried out)
+   * - CR-10
+     - With ``tw_ready`` low and a transfer of several pages in the dirty
+       unit's head slot, ``mark_room`` fell for a clock, so ``tw_valid`` fell
+       while a transfer waited (random pages from both columns, ``tw_ready``
+       high 60% of the time). The bench's ``tw_`` link check allowed
+       withdrawals, which hid it, and CR-6's test did not hold.
+     - serious
+     - Room that was given and not used stays given, because the tail slot
+       is still free when no transfer came.
+     - The ``tw_`` link check of the bench now allows no withdrawal, on
+       every run (runs ``backpressure`` and ``random`` had counted 42 and 12
+       before the fix)
+   * - CR-11
+     - A ``COMMAND`` or ``SNAPSHOT`` written in the first fabric clocks of a
+       core reset, before the fabric has seen it, completed with OKAY and was
+       then dropped: no scan followed, and the counters kept their old
+       values.
+     - serious
+     - A command that the core had not acknowledged, and every snapshot,
+       goes back to waiting in the fabric when it sees the core reset, and is
+       sent once the core runs. A command the core took before the reset may
+       therefore run once more, which after the reset's sweep finds nothing
+       to do (a scan sends the single zero beat).
+     - Bench run ``core_reset`` (a snapshot cut by a reset gives the counts
+       before it or the cleared ones, and the six short resets around a
+       ``COMMAND`` write)
+   * - CR-12
+     - Two commands written while the core is down keep only the later one,
+       and the earlier is neither carried out nor counted, where a running
+       core would refuse the second and count it.
+     - minor
+     - None in the RTL. The interface specification gives this outcome, so
+       software that needs both writes the second after the first has run.
+     - Bench run ``core_reset`` (two scans written during a reset of 400
+       clocks give one scan and no refusal)
+   * - CR-13
+     - The plan's section on registers and crossings did not describe the
+       waiting commands, the seen-low rule or the end of a commit at a core
+       reset, and said a word of the scan takes five clocks where it takes
+       five plus one for each dirty bank.
+     - minor
+     - Both sections of the plan now match the interface specification and
+       the RTL.
+     - None needed (documents)

@@ -146,8 +146,9 @@ so ``ds_ready`` loads only that stage and meets no early gate clock.
 
 A scan first closes the input and waits until every accepted quad has left
 and no miss entry is live, then empties the merging buffers and walks the
-2,048 pages, one word of all sixteen banks every five clocks (read, fetch,
-examine, pick, send). A mark can therefore never meet the scan's clear on a
+2,048 pages, one word of all sixteen banks at a time. A word takes five
+clocks (read, fetch, examine, pick, send) and one more for each bank with a
+non-zero mask. A mark can therefore never meet the scan's clear on a
 word, and the banks need no merged mark-and-clear write. An empty scan takes
 643 clocks.
 
@@ -166,8 +167,14 @@ written but not committed do not reach the core.
 Commit, command and counter snapshot each cross as a four-phase request and
 acknowledge through two-flop synchronizers, and both ends are idle in reset.
 Each domain synchronizes the other's reset and ignores the handshakes while
-the other side is in reset, so a reset of one side neither commits defaults
-nor repeats a command. A fabric reset clears the staging and committed copies
+the other side is in reset, so a reset of one side never commits defaults.
+A ``COMMAND`` or ``SNAPSHOT`` written while the core is down completes at
+once and waits in the fabric until the core runs, and one that a core reset
+cut before the core took it waits there again. The core takes a command
+request only after it has seen the request low since its reset, so a stale
+request from before a short reset is acknowledged without being carried out.
+A commit in flight ends when the fabric sees the core reset, and the reload
+after the reset takes its set from the committed copy. A fabric reset clears the staging and committed copies
 only once the commit acknowledge is low and four fabric clocks have passed,
 which keeps a capture already under way from reading a mixture of old and
 default values. The AHB slave inserts wait states until that clear.
