@@ -209,6 +209,11 @@ package vpt_ref_pkg;
       return waiting[vpage][0];
     endfunction
 
+    function int unsigned count(bit [18:0] vpage);
+      if (!waiting.exists(vpage)) return 0;
+      return waiting[vpage].size();
+    endfunction
+
     function void remove(bit [18:0] vpage, int unsigned id);
       int unsigned ids[$];
       if (!waiting.exists(vpage)) return;

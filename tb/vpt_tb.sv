@@ -237,7 +237,7 @@ module vpt_tb;
     .NAME     ("tw"),
     .LANES    (LANES),
     .WIDTH    (36 + 4 + 128),
-    .WITHDRAW (1)
+    .WITHDRAW (0)
   ) tw_link (
     .clk     (core_clk),
     .enable  (core_links_on),
@@ -319,12 +319,16 @@ module vpt_tb;
     staging = new();
   end
 
+  // half period in whole picoseconds, so that the reset pin can be placed exactly between edges
+  int core_half_ps;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.714;
-    #(0.5 * core_period_ns * 1ns);
+    core_half_ps = int'(core_period_ns * 500.0);
+    #(core_half_ps * 1ps);
     forever begin
       core_clk = ~core_clk;
-      #(0.5 * core_period_ns * 1ns);
+      #(core_half_ps * 1ps);
     end
   end
 
@@ -618,13 +622,27 @@ module vpt_tb;
   // ------------------------------------------------------------------
   // resets
 
-  task automatic core_reset(int hold_clocks, real phase);
+  // The pin changes at a fraction of the period after a rising edge. No delay may end on a clock
+  // edge, because a process that wakes from it and then waits on the clock makes the simulator
+  // lose that falling edge for the other processes waiting on it. A change at half the period is
+  // made from the falling edge itself, and every other change falls strictly between the edges.
+  task automatic drive_core_reset(logic value, real phase);
+    int offset_ps = int'(phase * 2 * core_half_ps);
+    if (offset_ps < 1) offset_ps = 1;
+    if (offset_ps > 2 * core_half_ps - 1) offset_ps = 2 * core_half_ps - 1;
     @(posedge core_clk);
-    #(phase * core_period_ns * 1ns);
-    core_rst_n = 1'b0;
-    repeat (hold_clocks) @(posedge core_clk);
-    #(phase * core_period_ns * 1ns);
-    core_rst_n = 1'b1;
+    if (offset_ps >= core_half_ps) begin
+      @(negedge core_clk);
+      offset_ps -= core_half_ps;
+    end
+    if (offset_ps > 0) #(offset_ps * 1ps);
+    core_rst_n = value;
+  endtask
+
+  task automatic core_reset(int hold_clocks, real phase);
+    drive_core_reset(1'b0, phase);
+    repeat (hold_clocks - 1) @(posedge core_clk);
+    drive_core_reset(1'b1, phase);
   endtask
 
   task automatic fabric_reset(int hold_clocks);
@@ -758,9 +776,8 @@ module vpt_tb;
     l2.table_model = scoreboard.table_model;
     @(negedge ahb_hclk);
     ahb_hresetn = 1'b1;
-    repeat (3) @(posedge core_clk);
-    #(0.4 * core_period_ns * 1ns);
-    core_rst_n = 1'b1;
+    repeat (2) @(posedge core_clk);
+    drive_core_reset(1'b1, 0.4);
     configure(settings);
     wait_running();
     expect_read(STATUS, 32'h8, "status after configuration");
@@ -1103,6 +1120,7 @@ module vpt_tb;
     page_t pages[$];
     page_t page;
     raster_transfer transfer;
+    page_t hit_pages[$];
 
     // misses held behind a long tw_ready low, then more lookups of the same pages
     page_plan::bank_block(3'd0, corner(), corner(), block);
@@ -1150,6 +1168,58 @@ module vpt_tb;
     write_sink.hold(200);
     wait_quiet();
     write_sink.set_ready_percent(100);
+
+    // Replays leave while every lane of every transfer still carries a hit. The hits go to two fresh
+    // pages with one physical page in each column of dirty banks, and the missed page has a bank of
+    // its own and no earlier miss can have taken their words, so only a stall for the replay opens a
+    // lane.
+    page_plan::bank_block(3'd5, 6'd0, 6'd0, block);
+    hit_pages = block[0:1];
+    scoreboard.table_model.set_ppage(vpage_of(hit_pages[0]), 11'h013);
+    scoreboard.table_model.set_ppage(vpage_of(hit_pages[1]), 11'h01b);
+    warm(hit_pages);
+    page_plan::bank_block(3'd6, 6'd0, 6'd0, block);
+    foreach (block[k]) begin
+      bit [2:0] bank = page_plan::translation(block[k], live()).bank;
+      if (bank != page_plan::translation(hit_pages[0], live()).bank &&
+          bank != page_plan::translation(hit_pages[1], live()).bank) begin
+        page = block[k];
+      end
+    end
+    l2.set_latency(30, 30);
+    transfer = new();
+    for (int lane = 0; lane < LANES; lane++) transfer.put_anywhere_on_page(lane, page, live());
+    send(transfer);
+    for (int count = 0; count < 400; count++) begin
+      transfer = new();
+      for (int lane = 0; lane < LANES; lane++) transfer.put_anywhere_on_page(lane, hit_pages[lane % 2], live());
+      send(transfer);
+    end
+    clocks(4);
+    while (scoreboard.order.count(vpage_of(page)) != 0) begin
+      if (source.backlog() == 0) begin
+        fail("replayed quads waited until the full-width hits had ended");
+        break;
+      end
+      clocks(1);
+    end
+    wait_quiet();
+
+    // an empty input register takes one transfer while the output is held
+    write_sink.hold(200);
+    for (int count = 0; count < 6; count++) begin
+      transfer = new();
+      for (int lane = 0; lane < LANES; lane++) transfer.put_anywhere_on_page(lane, hit_pages[lane % 2], live());
+      send(transfer);
+    end
+    clocks(80);
+    if (!source.empty()) fail("six transfers were not taken while the output was held");
+    transfer = new();
+    transfer.put_anywhere_on_page(0, hit_pages[0], live());
+    send(transfer);
+    clocks(4);
+    if (!source.empty()) fail("a transfer offered to an empty input register waited for the held output");
+    wait_quiet();
     counters("back-pressure");
   endtask
 
@@ -1424,6 +1494,7 @@ module vpt_tb;
     ahb_transfer first;
     ahb_transfer second;
     bit [31:0] counts_held[5];
+    int unsigned scans;
 
     page_plan::bank_block(3'd0, corner(), corner(), block);
     warm(block);
@@ -1510,6 +1581,21 @@ module vpt_tb;
     wait_status(STATUS_SNAPSHOT_BUSY, 0, "snapshots");
     counters("snapshots");
 
+    // a command written while the previous one is on its way waits for it, and then meets a busy core
+    scans = scoreboard.scans_done;
+    scoreboard.expect_scan();
+    first = ahb.post(1, COMMAND, COMMAND_SCAN);
+    second = ahb.post(1, COMMAND, COMMAND_INVALIDATE);
+    ahb.finish(second);
+    if (second.wait_states == 0) fail("second COMMAND did not wait for the first");
+    scoreboard.expect_refused();
+    for (int wait_clocks = 0; scoreboard.scans_done == scans; wait_clocks++) begin
+      if (wait_clocks > 40000) abort_run("dirty scan did not finish");
+      clocks(1);
+    end
+    wait_reopen("dirty scan");
+    counters("back-to-back commands");
+
     // invalidate during traffic, then the pages miss again
     mixed_traffic(block, 200, 100, 0);
     clocks(60);
@@ -1549,6 +1635,9 @@ module vpt_tb;
     int unsigned counts_now;
     ahb_transfer snapshot_write;
     ahb_transfer commit_write;
+    ahb_transfer command_write;
+    ahb_transfer second_command;
+    page_t fresh[$];
     real phases[3];
 
     page_plan::bank_block(3'd0, corner(), corner(), block);
@@ -1580,8 +1669,9 @@ module vpt_tb;
     expect_read(STATUS, 32'h0, "status in the first fabric clock after the core reset");
     reg_write(VIEW_BASE + 12'h038, 32'h5);
     clocks(30);
+    scoreboard.expect_scan();
     reg_write(COMMAND, COMMAND_SCAN);
-    scoreboard.expect_refused();
+    expect_read(STATUS, 32'h2, "status while a command waits for the core to run");
     wait_running();
     wait_status(STATUS_RUNNING, 1, "core running after its reset");
     if (scoreboard.first_open_delay <= 256) fail("rq_ready rose before the sweep could finish");
@@ -1633,7 +1723,7 @@ module vpt_tb;
     scan_sink.stop(0);
     wait_running();
 
-    // a snapshot in flight when the reset starts is dropped or done, never taken from cleared counters
+    // a snapshot in flight when the reset starts is done before it, or asked for again after it
     mixed_traffic(pages, 40, 100, 0);
     wait_quiet();
     snapshot();
@@ -1656,30 +1746,104 @@ module vpt_tb;
     wait_status(STATUS_SNAPSHOT_BUSY, 0, "snapshot cut by a core reset");
     reg_read(CNT_HITS, hits);
     reg_read(CNT_MISSES, misses);
-    if (hits + misses != copy_before && hits + misses != counts_now) begin
-      fail($sformatf("snapshot cut by a core reset gave %0d hits and misses, expected %0d or %0d", hits + misses,
-                     copy_before, counts_now));
+    if (hits + misses != counts_now && hits + misses != 0) begin
+      fail($sformatf("snapshot cut by a core reset gave %0d hits and misses, expected %0d or 0 (copy before %0d)",
+                     hits + misses, counts_now, copy_before));
     end
     wait_running();
 
-    // a snapshot and a commit written while the core is in reset wait for it, then both are carried out
+    // Writes during a long core reset complete at once. The fabric keeps the snapshot and one of the
+    // two scans, and sends them once the core runs, so a second scan would be refused and counted.
     settings.pool_base = settings.pool_base ^ 13'h0333;
     write_staging(settings);
     fork
-      core_reset(40, 0.4);
+      core_reset(400, 0.4);
       begin
         clocks(16);
         snapshot_write = ahb.post(1, SNAPSHOT, 1);
+        command_write = ahb.post(1, COMMAND, COMMAND_SCAN);
+        second_command = ahb.post(1, COMMAND, COMMAND_SCAN);
         commit_write = ahb.post(1, COMMIT, 1);
         scoreboard.set_committed(staging);
         ahb.finish(commit_write);
+        if (core_rst_n !== 1'b0) fail("writes during a core reset were held until the reset ended");
+        expect_read(STATUS, 32'h6, "status while a command and a snapshot wait for the core");
       end
     join
-    if (snapshot_write.wait_states == 0) fail("SNAPSHOT written during a core reset did not wait");
+    if (snapshot_write.wait_states != 0) fail("SNAPSHOT written during a core reset waited");
+    if (command_write.wait_states != 0) fail("COMMAND written during a core reset waited");
+    if (second_command.wait_states != 0) fail("second COMMAND written during a core reset waited");
+    if (commit_write.wait_states != 0) fail("COMMIT written during a core reset waited");
+    clocks(8);
+    scoreboard.expect_scan();
     wait_status(STATUS_SNAPSHOT_BUSY, 0, "snapshot during core reset");
     expect_read(CNT_HITS, 0, "counter copy after a snapshot written during core reset");
     wait_status(STATUS_COMMIT_BUSY, 0, "commit during core reset");
     wait_running();
+    wait_quiet();
+    counters("commands written during a core reset");
+
+    // a commit held in its drain by an outstanding fill ends when the fabric sees a core reset
+    for (int count = 0; fresh.size() < 4 && count < 100; count++) begin
+      page_t page = page_plan::random_page(3'd3);
+      if (page_plan::reachable(page, live())) fresh.push_back(page);
+    end
+    l2.hold(1000000);
+    mixed_traffic(fresh, 4, 100, 0);
+    for (int wait_clocks = 0; l2.pending() == 0; wait_clocks++) begin
+      if (wait_clocks > 2000) abort_run("no fill outstanding to hold the commit");
+      clocks(1);
+    end
+    settings.pool_base = settings.pool_base ^ 13'h0055;
+    write_staging(settings);
+    reg_write(COMMIT, 1);
+    scoreboard.set_committed(staging);
+    clocks(40);
+    expect_read(STATUS, 32'h9, "status while a commit waits for an outstanding fill");
+    fork
+      core_reset(300, 0.2);
+      begin
+        clocks(10);
+        wait_status(STATUS_COMMIT_BUSY, 0, "commit cut by a core reset");
+        if (core_rst_n !== 1'b0) fail("a commit cut by a core reset stayed busy until the reset ended");
+        settings.views[2].bias = settings.views[2].bias ^ 4'd1;
+        write_staging(settings);
+        commit_write = ahb.post(1, COMMIT, 1);
+        ahb.finish(commit_write);
+        scoreboard.set_committed(staging);
+        if (commit_write.wait_states != 0) fail("COMMIT after a commit cut by a core reset waited");
+      end
+    join
+    l2.hold(0);
+    wait_running();
+    mixed_traffic(pages, 40, 100, 0);
+    wait_quiet();
+
+    // A short core reset meets a command on its way to the core. The core must not take the stale
+    // request after the reset. The fabric sends the command again once the core runs, unless the core
+    // had taken it before the reset, so at most one scan follows, nothing is refused, and the next
+    // command runs.
+    for (int round = 0; round < 6; round++) begin
+      fork
+        begin
+          ahb_transfer cut_command = ahb.post(1, COMMAND, COMMAND_SCAN);
+          ahb.finish(cut_command);
+        end
+        begin
+          fabric_clocks(1);
+          clocks(round / 2);
+          core_reset(3, 0.2 + 0.3 * (round % 2));
+        end
+      join
+      wait_running();
+      scoreboard.expect_scan();
+      wait_status(STATUS_COMMAND_BUSY, 0, "command cut by a short core reset");
+      clocks(800);
+      scoreboard.scan_credit = 0;
+      counters("command cut by a short core reset");
+    end
+    dirty_scan();
+
     mixed_traffic(pages, 60, 100, 0);
     counters("core reset");
   endtask
@@ -1693,6 +1857,7 @@ module vpt_tb;
     ahb_transfer read_first;
     ahb_transfer read_pool;
     ahb_transfer read_counter;
+    page_t fresh[$];
 
     page_plan::bank_block(3'd0, corner(), corner(), block);
     pages = block;
@@ -1741,6 +1906,32 @@ module vpt_tb;
       mixed_traffic(pages, 30, 100, 0);
       wait_quiet();
     end
+
+    // Reset during a commit whose drain is held by an outstanding fill. The core cannot capture before
+    // the reset, so every quad must leave with the old set, neither the new one nor the defaults.
+    for (int count = 0; fresh.size() < 4 && count < 100; count++) begin
+      page_t page = page_plan::random_page(3'd3);
+      if (page_plan::reachable(page, live())) fresh.push_back(page);
+    end
+    l2.hold(1000000);
+    mixed_traffic(fresh, 4, 100, 0);
+    for (int wait_clocks = 0; l2.pending() == 0; wait_clocks++) begin
+      if (wait_clocks > 2000) abort_run("no fill outstanding to hold the commit");
+      clocks(1);
+    end
+    changed = live().copy();
+    changed.pool_base = live().pool_base ^ 13'h0a5a;
+    write_staging(changed);
+    reg_write(COMMIT, 1);
+    clocks(40);
+    expect_read(STATUS, 32'h9, "status while a commit waits for an outstanding fill");
+    fabric_reset(4);
+    expect_read(STATUS, 32'h8, "status after a fabric reset during a held commit");
+    mixed_traffic(pages, 20, 100, 0);
+    clocks(100);
+    l2.hold(0);
+    wait_quiet();
+    configure(settings);
 
     // reset during a snapshot, and right after a scan command
     for (int round = 0; round < 3; round++) begin

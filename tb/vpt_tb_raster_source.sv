@@ -16,10 +16,12 @@ module vpt_tb_raster_source
 
   raster_transfer waiting[$];
   bit presenting;
+  bit taken;
   int gap_left;
 
   initial begin
     presenting = 0;
+    taken = 0;
     gap_left = 0;
     rq_valid = '0;
     rq_x = '0;
@@ -48,43 +50,48 @@ module vpt_tb_raster_source
   task automatic present(raster_transfer transfer);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_quad_t quad = transfer.lanes[lane];
-      rq_valid[lane] = quad.valid;
-      rq_x[lane*24 +: 24] = quad.valid ? quad.x : 24'($urandom);
-      rq_y[lane*24 +: 24] = quad.valid ? quad.y : 24'($urandom);
-      rq_view[lane*3 +: 3] = quad.valid ? quad.view : 3'($urandom);
-      rq_coverage[lane*4 +: 4] = quad.valid ? quad.coverage : 4'($urandom);
-      rq_depth[lane*128 +: 128] = quad.valid ? quad.depth :
-                                  {$urandom, $urandom, $urandom, $urandom};
+      rq_valid[lane] <= quad.valid;
+      rq_x[lane*24 +: 24] <= quad.valid ? quad.x : 24'($urandom);
+      rq_y[lane*24 +: 24] <= quad.valid ? quad.y : 24'($urandom);
+      rq_view[lane*3 +: 3] <= quad.valid ? quad.view : 3'($urandom);
+      rq_coverage[lane*4 +: 4] <= quad.valid ? quad.coverage : 4'($urandom);
+      rq_depth[lane*128 +: 128] <= quad.valid ? quad.depth :
+                                   {$urandom, $urandom, $urandom, $urandom};
     end
   endtask
 
-  initial begin
-    forever begin
-      @(posedge core_clk);
-      if (presenting && rq_ready === 1'b1) begin
-        presenting = 0;
-      end
+  // sample on the rising edge
+  always @(posedge core_clk) begin
+    taken = presenting && rq_ready === 1'b1;
+  end
 
-      @(negedge core_clk);
-      if (!presenting) begin
-        if (gap_left > 0) begin
-          gap_left--;
-        end
-        else if (waiting.size() > 0) begin
-          raster_transfer transfer;
-          transfer = waiting.pop_front();
-          if (transfer.gap > 0) begin
-            gap_left = transfer.gap - 1;
-            transfer.gap = 0;
-            waiting.push_front(transfer);
-          end
-          else begin
-            present(transfer);
-            presenting = 1;
-          end
-        end
-        if (!presenting) rq_valid = '0;
+  // Drive on the falling edge from static processes only. A process that waits on the clock
+  // inside a loop can miss a falling edge in Verilator when another process wakes from a delay
+  // at that edge.
+  always @(negedge core_clk) begin
+    if (taken) begin
+      presenting = 0;
+      taken = 0;
+    end
+
+    if (!presenting) begin
+      if (gap_left > 0) begin
+        gap_left--;
       end
+      else if (waiting.size() > 0) begin
+        raster_transfer transfer;
+        transfer = waiting.pop_front();
+        if (transfer.gap > 0) begin
+          gap_left = transfer.gap - 1;
+          transfer.gap = 0;
+          waiting.push_front(transfer);
+        end
+        else begin
+          present(transfer);
+          presenting = 1;
+        end
+      end
+      if (!presenting) rq_valid <= '0;
     end
   end
 
