@@ -41,16 +41,15 @@ if {$markers} {
   puts $summary "cells [llength [$block getInsts]]"
   close $summary
   puts "the router left $markers violations, listed in $report_dir/7_route_drc.rpt"
-  return
+} else {
+  # Timing on extracted parasitics
+  # The extraction reaches the timer only through a SPEF file.
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/7_route.spef
+  read_spef $build_dir/7_route.spef
+  report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $report_dir/7_route_endpoints.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
+    > $report_dir/7_route_paths.rpt
+  report_checks -path_delay min -scenes {ff shift_ff} -group_path_count 5 > $report_dir/7_route_hold_paths.rpt
+  write_summary 7_route [list router_violations 0 antenna_violations $antenna_violations]
 }
-
-# Timing on extracted parasitics
-# The extraction reaches the timer only through a SPEF file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/7_route.spef
-read_spef $build_dir/7_route.spef
-report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $report_dir/7_route_endpoints.rpt
-report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
-  > $report_dir/7_route_paths.rpt
-report_checks -path_delay min -scenes {ff shift_ff} -group_path_count 5 > $report_dir/7_route_hold_paths.rpt
-write_summary 7_route [list router_violations 0 antenna_violations $antenna_violations]
