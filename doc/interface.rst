@@ -519,8 +519,8 @@ one, so replays cannot be starved by hits.
 The bench reports ``hit_throughput_pct`` (quads accepted per 100 lane-clocks
 in a window of rasterized hits with every lane offering a quad each clock, no
 shared banks and ``tw_ready`` high) and ``hit_latency_cycles`` (the longest
-hit latency as defined above). They are held to the first two rows of the
-table.
+hit latency as defined above, printed again as ``max_hit_latency_cycles``
+for the sign-off goal). They are held to the first two rows of the table.
 
 Misses and fills
 ================

@@ -843,6 +843,7 @@ module vpt_tb;
     end
     $display("FIGURE hit_throughput_pct %0d", throughput);
     $display("FIGURE hit_latency_cycles %0d", scoreboard.max_latency);
+    $display("FIGURE max_hit_latency_cycles %0d", scoreboard.max_latency);
   endtask
 
   task automatic run_hot_page();
