@@ -29,13 +29,19 @@ translated writes leaving south.
 
 ## Building and testing
 
-The test command is `make ci` (CI calls it through `.ci/run`). It runs the sign-off command's
-lock, design and bench groups and its mutants, synthesis with the cell-count check, the flow to
-placement, the early sign-off checks on the synthesized netlist and on the placed layout, the
-floorplan check, and the check that each of the project's own checks fails on a bad input.
+The test command is `make ci` (CI calls it through `.ci/run`). It runs two lanes side by side. The
+function lane runs the sign-off command's lock, design, bench and coverage groups, then its mutants.
+The flow lane runs synthesis with the cell-count check, placement, the clock tree, global and
+detailed routing at full size, the early sign-off checks on the synthesized netlist and the placed
+layout, the floorplan check, the route check (`make check-route`: constraints that match nothing,
+unconstrained endpoints, illegal cells and macros, unconnected supplies, unrouted or open nets, and
+router violations or negative slack that `signoff/pending` does not list), the four-state and
+scan-shift simulations, the equivalence of the routed netlist with the RTL, and the check that each
+of the project's own checks fails on a bad input.
 
-Other targets: `make synth`, `make place` and the later stages, `make model` (the Murphi models,
-outside CI), `make check-floorplan`.
+Other targets: `make synth`, `make place` and the later stages to `make final` (the GDS), `make eco`,
+`make handoff`, `make model` (the Murphi models, outside CI), `make check-floorplan`, `make rc-correlation`
+and `make stage-margins`.
 
 The project needs the sign-off command `signoff` (configured in `signoff/vpt.toml` with the locked
 limits in `signoff/vpt.limits.toml`), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
