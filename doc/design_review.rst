@@ -312,8 +312,9 @@ eased. Rows marked open are still to be fixed.
    * - CR-13
      - The plan's section on registers and crossings did not describe the
        waiting commands, the seen-low rule or the end of a commit at a core
-       reset, and said a word of the scan takes five clocks where it takes
-       five plus one for each dirty bank.
+       reset, and said a word of the scan takes five clocks where it took
+       five plus one for each dirty bank (five plus two since the pick and the
+       send take turns).
      - minor
      - Both sections of the plan now match the interface specification and
        the RTL.

@@ -147,8 +147,9 @@ so ``ds_ready`` loads only that stage and meets no early gate clock.
 A scan first closes the input and waits until every accepted quad has left
 and no miss entry is live, then empties the merging buffers and walks the
 2,048 pages, one word of all sixteen banks at a time. A word takes five
-clocks (read, fetch, examine, pick, send) and one more for each bank with a
-non-zero mask. A mark can therefore never meet the scan's clear on a
+clocks (read, fetch, examine, pick, send) and two more for each bank with a
+non-zero mask, because the pick and the send take turns so that the send's
+decision never reaches the far column in the clock it is made. A mark can therefore never meet the scan's clear on a
 word, and the banks need no merged mark-and-clear write. An empty scan takes
 643 clocks.
 

@@ -18,7 +18,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 is the only layer across the dirty columns for the pass-through and every other east-west
+# wire, so its straps take the narrowest of the rule's wide widths. At 0.288 um the router left
+# hundreds of shorts over the east column, and at 0.16 um a few dozen.
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7

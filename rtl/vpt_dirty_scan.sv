@@ -3,7 +3,8 @@
 // 16 banks and clear it in the same clock, since the read returns the old word. The
 // non-zero masks of the word leave in bank order, so pages come out in ascending order.
 // Each column picks its own lowest dirty mask into a register beside it, so only one
-// mask a column crosses the die instead of all 512 read bits.
+// mask a column crosses the die instead of all 512 read bits. The pick and the send take
+// turns, so the walk's own decision never has to reach the far column in the same clock.
 // One beat is kept in hand until the next is found, which lets ds_last go on the true last
 // beat, and beats leave through a two-entry output stage so that ds_ready only loads enables.
 module vpt_dirty_scan
@@ -46,7 +47,6 @@ module vpt_dirty_scan
   logic [DIRTY_BANKS-1:0] next_bank;
   logic [3:0]             next_bank_index;
   logic [63:0]            next_mask;
-  logic [DIRTY_BANKS-1:0] remaining;
   logic [1:0][63:0]       column_pick;
   logic [1:0][63:0]       column_mask;
   logic                   column_load;
@@ -92,22 +92,20 @@ module vpt_dirty_scan
 
   assign next_mask = (|pending[DIRTY_BANKS/2-1:0]) ? column_mask[0] : column_mask[1];
 
-  // lowest bank of each column still to send after this clock
-  assign remaining = pending & ~(take ? next_bank : '0);
-
+  // lowest bank of each column still to send
   always_comb begin
     for (int column = 0; column < 2; column++) begin
       logic lower_left;
       lower_left = 1'b0;
       column_pick[column] = '0;
       for (int row = 0; row < DIRTY_BANKS / 2; row++) begin
-        column_pick[column] = column_pick[column] | ((remaining[column * DIRTY_BANKS / 2 + row] & ~lower_left) ? read_data[column * DIRTY_BANKS / 2 + row] : 64'd0);
-        lower_left = lower_left | remaining[column * DIRTY_BANKS / 2 + row];
+        column_pick[column] = column_pick[column] | ((pending[column * DIRTY_BANKS / 2 + row] & ~lower_left) ? read_data[column * DIRTY_BANKS / 2 + row] : 64'd0);
+        lower_left = lower_left | pending[column * DIRTY_BANKS / 2 + row];
       end
     end
   end
 
-  assign column_load = (state == SELECT) | take;
+  assign column_load = state == SELECT;
 
   for (genvar column = 0; column < 2; column++) begin : g_column
     vpt_clock_gate u_column_gate (
@@ -155,7 +153,9 @@ module vpt_dirty_scan
         next_state = SEND;
       end
       SEND: begin
-        if (word_done) begin
+        if (take) begin
+          next_state = SELECT;
+        end else if (word_done) begin
           next_state = (&scan_word) ? FINISH : READ;
         end
       end
