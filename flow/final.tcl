@@ -24,8 +24,17 @@ write_def $build_dir/8_final.def
 write_verilog $build_dir/8_final.v
 
 # Timing on extracted parasitics
-# The extraction reaches the timer only through a SPEF file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extraction reaches the timer only through a SPEF file. A route that the router left with
+# violations is extracted with its shorts allowed, so that the block still reaches its GDS and
+# sign-off, and its timing is then only indicative.
+source $::env(CHECK_OPTIONS)
+set route_markers [count_markers $report_dir/7_route_drc.rpt]
+if {$route_markers} {
+  puts "extracting a route with $route_markers violations"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[faulty_extraction_options]
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 write_spef $build_dir/8_final.spef
 read_spef $build_dir/8_final.spef
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $report_dir/8_final_endpoints.rpt
