@@ -308,10 +308,18 @@ starting utilization of 60% for cells and macros together:
    width  = 1.6 x 161.46              = 258.3 um
 
 The floorplan stage recomputes the outline the same way from the cell area it
-measures after linking. At five lanes (run R09) the synthesized cells cover
-about 11,700 um2 by their footprints, which gives a core of 244.9 by 153.1 um
-(aspect 1.600) and a die 2.16 um larger on each side for the grid. The
-outline is frozen at RTL freeze.
+measures after linking. At RTL freeze (run R13, five lanes) the synthesized
+cells cover 11,021.6 um2 by their footprints and the macros 10,814.5 um2,
+which gives the frozen outline:
+
+.. code-block:: text
+
+   area   = (11,021.6 + 10,814.5) / 0.60            = 36,393 um2
+   core   = 242.622 x 150.120 um (rows and sites)  = 36,422.4 um2, 60.0%
+   die    = 246.942 x 154.440 um (2.16 um margin)  = 38,137.7 um2
+
+The core's aspect is 1.616, since its width and height are rounded to the
+grid step of 2.16 um that rows, sites and M4 tracks share.
 
 .. code-block:: text
 
@@ -332,10 +340,14 @@ With 14 um channels the cluster is 2 x 47.4 + 14 = 108.9 um wide and
 south lane bands. The coalescer sits just north of the cluster, so the
 crossbars are short. The replay buffer and the miss table sit east of the
 cluster, between it and the L2 port. The dirty banks stand in two columns of
-four MY/R0 pairs against the west and east strips, 30.7 um wide and
-4 x 33.6 = 134.4 um high each, with their merging buffers in the pair
-channels. Only marks (page and region, 17 bits a lane) travel to them, and
-the scan gathers both columns into the east strip.
+four MY/R0 pairs against the west and east strips, 30.7 um wide, with their
+merging buffers in the pair channels. Two pairs stand on the south edge of
+the core and two hang from its north edge, which leaves a band of 11.8 um at
+mid-height where M2 and M4 cross the columns. Only marks (page and region,
+17 bits a lane) travel to them, and each column picks its own mask for the
+scan, so one mask a column crosses the die. The replay buffer's three parts
+stand half a channel apart for the same reason: stacked edge to edge they
+closed M2 and M4 over 84 um.
 
 Every channel that holds cells is at least 14 um wide, or gets its taps from
 our own script, because the stock tap step leaves narrower rows untapped.
@@ -346,8 +358,10 @@ The pass-through's first stage is a column of flops in the west strip and its
 second a column in the east strip. ``pt_in_data[i]`` and ``pt_out_data[i]``
 sit at the same height, so each wire runs straight across, on M6 over the
 macros and on M4 between them, spread over the full height. It takes about
-45% of M6 across the macro field and crosses the lane crossbars at right
-angles, leaving them M5 and M7.
+half of M6 across the dirty columns, where M6 is the only horizontal layer,
+and crosses the lane crossbars at right angles, leaving them M5 and M7. The
+M6 straps of the grid are therefore 0.16 um wide, the narrowest wide width
+that the rules allow.
 
 Pins
 ====
@@ -422,6 +436,13 @@ Clock gates are ``ICGx1`` cells with ``scan_en`` on their test enable, and
 ``scan_en`` gets a buffer tree of its own. The SRAMs are not scanned. At about
 22,800 core flops a core chain holds about 1,430 flops, and chain 16 about
 1,200.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``1c19d1f``, the RTL of run R13. A later RTL change
+needs a reason from a report, a review or a failing test, and a change to the
+architecture also gets a row in the design review.
 
 Flow
 ====

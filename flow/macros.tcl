@@ -43,6 +43,19 @@ proc snap_up {value step {origin 0}} {
 
 # Pins of every macro are on its west edge, so MY turns them to the east.
 # Each pair is placed MY then R0 with one channel between them.
+# Sites and M5 tracks meet every eight sites, so a macro's pins can stand at eight places against
+# the M5 tracks. Each macro takes the place that the page-entry banks had on every run whose pins the
+# router reached: the east column's R0 bank once stood half a track off, and the router left some
+# 500 violations at its pins. Positions move away from their neighbours, so no channel narrows.
+proc on_pin_phase {x orient direction} {
+  set phase [expr {$orient eq "R0" ? 3 : 1}]
+  set offset [expr {(($x - $::core_x0) / $::site_width - $phase) % 8}]
+  if {$direction eq "down"} {
+    return [expr {$x - $offset * $::site_width}]
+  }
+  return [expr {$x + ((8 - $offset) % 8) * $::site_width}]
+}
+
 proc place_at {inst x y orient} {
   set name [$inst getName]
   place_macro -macro_name $name -location [list [microns $x] [microns $y]] -orientation $orient
@@ -73,12 +86,12 @@ set bank_height [[[lindex $page_banks 0] getMaster] getHeight]
 set replay_width [[[lindex $replay_parts 0] getMaster] getWidth]
 set replay_height [[[lindex $replay_parts 0] getMaster] getHeight]
 set group_width [expr {4 * $bank_width + 2 * $channel + $replay_width}]
-set column_x [list [snap_x [expr {$core_mid_x - $group_width / 2}]]]
-foreach gap [list $channel 0 $channel] {
+set column_x [list [on_pin_phase [snap_x [expr {$core_mid_x - $group_width / 2}]] MY down]]
+foreach gap [list $channel 0 $channel] orient {R0 MY R0} {
   set previous [lindex $column_x end]
-  lappend column_x [snap_x [expr {$previous + $bank_width + $gap}] up]
+  lappend column_x [on_pin_phase [snap_x [expr {$previous + $bank_width + $gap}] up] $orient up]
 }
-set replay_x [snap_x [expr {[lindex $column_x 3] + $bank_width}] up]
+set replay_x [on_pin_phase [snap_x [expr {[lindex $column_x 3] + $bank_width}] up] MY up]
 set bank_pitch [snap_y $bank_height up]
 set cluster_y [snap_y [expr {$core_mid_y - ($bank_pitch + $bank_height) / 2}]]
 set cluster_top [expr {$cluster_y + $bank_pitch + $bank_height}]
@@ -112,10 +125,10 @@ set dirty_pitch [snap_y $dirty_height up]
 # evenly, the columns left M6 alone to carry the pass-through and every other east-west wire.
 set dirty_south [snap_y $core_y0 up]
 set dirty_north [snap_y [expr {$core_y1 - $dirty_height - $dirty_pitch}]]
-set west_x0 [snap_x [expr {$core_x0 + $strip}] up]
-set west_x1 [snap_x [expr {$west_x0 + $dirty_width + $channel}] up]
-set east_x1 [snap_x [expr {$core_x1 - $strip - $dirty_width}]]
-set east_x0 [snap_x [expr {$east_x1 - $channel - $dirty_width}]]
+set west_x0 [on_pin_phase [snap_x [expr {$core_x0 + $strip}] up] MY up]
+set west_x1 [on_pin_phase [snap_x [expr {$west_x0 + $dirty_width + $channel}] up] R0 up]
+set east_x1 [on_pin_phase [snap_x [expr {$core_x1 - $strip - $dirty_width}]] R0 down]
+set east_x0 [on_pin_phase [snap_x [expr {$east_x1 - $channel - $dirty_width}]] MY down]
 set index 0
 foreach inst $dirty_banks {
   set pair [expr {($index % 8) / 2}]
