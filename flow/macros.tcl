@@ -43,17 +43,25 @@ proc snap_up {value step {origin 0}} {
 
 # Pins of every macro are on its west edge, so MY turns them to the east.
 # Each pair is placed MY then R0 with one channel between them.
-# Sites and M5 tracks meet every eight sites, so a macro's pins can stand at eight places against
-# the M5 tracks. Each macro takes the place that the page-entry banks had on every run whose pins the
-# router reached: the east column's R0 bank once stood half a track off, and the router left some
-# 500 violations at its pins. Positions move away from their neighbours, so no channel narrows.
-proc on_pin_phase {x orient direction} {
-  set phase [expr {$orient eq "R0" ? 3 : 1}]
-  set offset [expr {(($x - $::core_x0) / $::site_width - $phase) % 8}]
-  if {$direction eq "down"} {
-    return [expr {$x - $offset * $::site_width}]
+# A macro's pins are 24 nm squares on M4 at its edge, and sites and M5 tracks meet only every eight
+# sites, so where a pin edge falls against the M5 tracks varies with the macro's site. We place each
+# macro where its pin edge lies at an offset from the tracks at which the router reached every pin
+# on earlier runs: 6 or 18 nm for R0, and 10, 20 or 38 nm for MY. At 24 nm (R0) and at 2 nm (MY)
+# it left hundreds of violations at the pins. Positions move away from their neighbours, so no
+# channel narrows.
+proc on_pin_phase {inst x orient direction} {
+  set good [expr {$orient eq "R0" ? {6 18} : {10 20 38}}]
+  set width [[$inst getMaster] getWidth]
+  set pitch [$::m5_layer getPitch]
+  set origin [lindex [[$::block findTrackGrid $::m5_layer] getGridX] 0]
+  for {set step 0} {$step < 8} {incr step} {
+    set candidate [expr {$direction eq "down" ? $x - $step * $::site_width : $x + $step * $::site_width}]
+    set edge [expr {$orient eq "R0" ? $candidate : $candidate + $width}]
+    if {(($edge - $origin) % $pitch) in $good} {
+      return $candidate
+    }
   }
-  return [expr {$x + ((8 - $offset) % 8) * $::site_width}]
+  error "[$inst getName]: no site puts its pins at a good offset to the M5 tracks"
 }
 
 proc place_at {inst x y orient} {
@@ -86,12 +94,18 @@ set bank_height [[[lindex $page_banks 0] getMaster] getHeight]
 set replay_width [[[lindex $replay_parts 0] getMaster] getWidth]
 set replay_height [[[lindex $replay_parts 0] getMaster] getHeight]
 set group_width [expr {4 * $bank_width + 2 * $channel + $replay_width}]
-set column_x [list [on_pin_phase [snap_x [expr {$core_mid_x - $group_width / 2}]] MY down]]
-foreach gap [list $channel 0 $channel] orient {R0 MY R0} {
+set m5_layer [[ord::get_db_tech] findLayer M5]
+set bank [lindex $page_banks 0]
+set column_x [list [on_pin_phase $bank [snap_x [expr {$core_mid_x - $group_width / 2}]] MY down]]
+# The two middle columns share no channel. Edge to edge they stood 20 nm apart once their pins took
+# their phase, which broke the M4 spacing between the banks' supply pins, so they stand one period
+# of the phase apart with the sliver between them blocked.
+set pair_gap [dbu 0.1]
+foreach gap [list $channel $pair_gap $channel] orient {R0 MY R0} {
   set previous [lindex $column_x end]
-  lappend column_x [on_pin_phase [snap_x [expr {$previous + $bank_width + $gap}] up] $orient up]
+  lappend column_x [on_pin_phase $bank [snap_x [expr {$previous + $bank_width + $gap}] up] $orient up]
 }
-set replay_x [on_pin_phase [snap_x [expr {[lindex $column_x 3] + $bank_width}] up] MY up]
+set replay_x [on_pin_phase [lindex $replay_parts 0] [snap_x [expr {[lindex $column_x 3] + $bank_width}] up] MY up]
 set bank_pitch [snap_y $bank_height up]
 set cluster_y [snap_y [expr {$core_mid_y - ($bank_pitch + $bank_height) / 2}]]
 set cluster_top [expr {$cluster_y + $bank_pitch + $bank_height}]
@@ -105,6 +119,10 @@ foreach inst $page_banks {
   incr index
 }
 
+set sliver [odb::dbBlockage_create $block [expr {[lindex $column_x 1] + $bank_width}] $cluster_y \
+  [lindex $column_x 2] $cluster_top]
+puts "gap between the middle columns: [microns [expr {[lindex $column_x 2] - [lindex $column_x 1] - $bank_width}]] um"
+
 # Replay buffer faces east, towards the miss table and the L2 port. Its parts stand half a channel
 # apart, since stacked edge to edge they closed M2 and M4 over 84 um and the router left its
 # violations over the column.
@@ -115,6 +133,9 @@ foreach inst $replay_parts {
   place_at $inst $replay_x [expr {$replay_y + (2 - $index) * $replay_pitch}] MY
   incr index
 }
+set replay_top [expr {$replay_y + 2 * $replay_pitch + $replay_height}]
+set sliver [odb::dbBlockage_create $block [expr {[lindex $column_x 3] + $bank_width}] \
+  [expr {min($cluster_y, $replay_y)}] $replay_x [expr {max($cluster_top, $replay_top)}]]
 
 # Dirty banks: 0 to 7 in the west column, 8 to 15 in the east, in pairs from north to south
 set dirty_width [[[lindex $dirty_banks 0] getMaster] getWidth]
@@ -125,10 +146,11 @@ set dirty_pitch [snap_y $dirty_height up]
 # evenly, the columns left M6 alone to carry the pass-through and every other east-west wire.
 set dirty_south [snap_y $core_y0 up]
 set dirty_north [snap_y [expr {$core_y1 - $dirty_height - $dirty_pitch}]]
-set west_x0 [on_pin_phase [snap_x [expr {$core_x0 + $strip}] up] MY up]
-set west_x1 [on_pin_phase [snap_x [expr {$west_x0 + $dirty_width + $channel}] up] R0 up]
-set east_x1 [on_pin_phase [snap_x [expr {$core_x1 - $strip - $dirty_width}]] R0 down]
-set east_x0 [on_pin_phase [snap_x [expr {$east_x1 - $channel - $dirty_width}]] MY down]
+set dirty_bank [lindex $dirty_banks 0]
+set west_x0 [on_pin_phase $dirty_bank [snap_x [expr {$core_x0 + $strip}] up] MY up]
+set west_x1 [on_pin_phase $dirty_bank [snap_x [expr {$west_x0 + $dirty_width + $channel}] up] R0 up]
+set east_x1 [on_pin_phase $dirty_bank [snap_x [expr {$core_x1 - $strip - $dirty_width}]] R0 down]
+set east_x0 [on_pin_phase $dirty_bank [snap_x [expr {$east_x1 - $channel - $dirty_width}]] MY down]
 set index 0
 foreach inst $dirty_banks {
   set pair [expr {($index % 8) / 2}]

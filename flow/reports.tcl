@@ -210,7 +210,14 @@ proc write_hold_report {file before} {
   set counts [dict create sram 0 scan_in 0 port_data 0 register_data 0 other 0]
   set sram_pins 0
   foreach inst [dict keys $added] {
+    # Setup repair in the same stage can add gates of other kinds, which are not counted here.
+    if {[$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+      continue
+    }
     set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
     set loads [lmap iterm [$output getITerms] {
       if {![$iterm isInputSignal] || [dict exists $added [$iterm getInst]]} {
         continue
@@ -228,7 +235,8 @@ proc write_hold_report {file before} {
       incr length
       set net [[$current findITerm A] getNet]
       set driver [driver_of $net]
-      if {$driver eq "NULL" || ![dict exists $added [$driver getInst]]} {
+      if {$driver eq "NULL" || ![dict exists $added [$driver getInst]] ||
+          [[$driver getInst] findITerm A] eq "NULL"} {
         break
       }
       set current [$driver getInst]

@@ -19,11 +19,23 @@ R08     clock tree  5      -47.1      -0.2      +0.3      n/a       n/a    70,95
 R08     global rt.  5      -69.0      -1.8      +0.4      29        n/a    70,952 / 108,173         n/a
 R08     det. route  5      -47.2      -0.3      +0.3      n/a       3,736  70,952 / 112,000         n/a
 R09     placement   5      +25.4      0.0       -13.7     n/a       n/a    70,907 / 90,614          24,059
+R10     det. route  5      -11.1 (g)  -1.0      n/a       200       91     71,333 / 106,595         n/a
+R11     det. route  5      +19.8 (g)  0.0       +2.3      1         2      74,212 / 108,959         n/a
+R12     det. route  5      +6.3 (g)   -0.3      n/a       30        296    74,212 / 109,983         n/a
+R13     det. route  5      +23.1 (g)  0.0       n/a       10        503    74,006 / n/a             n/a
+R14     det. route  5      +22.5 (g)  0.0       n/a       5         652    74,006 / n/a             n/a
+R15     det. route  5      +16.0 (g)  0.0       n/a       0         3,160  74,006 / n/a             n/a
+R16     final       5      -14.2      -0.2      +1.2      0         2      74,006 / 201,926 (f)     n/a
 ======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
 port buffers held in the side strips; hold after the tree is at the fast corner with propagated
 clocks. R09 is ``make place`` at commit 6e37cc6, with the strip fix.
 
-Records: ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06),
+From R10 on, (g) marks slack at global route before the stage margin, where no clean extraction
+was possible; R16's slack is on the final stage's extraction with its two shorts allowed, and its
+placed count (f) includes fill. Hold is at FF after the tree.
+
+Records: ``r10_r16_clean_route.rst`` (R10 to R16 and the trials between them),
+``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06),
 ``r07_placed_timing.rst`` (R07) and ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1).
