@@ -26,6 +26,8 @@ R13     det. route  5      +23.1 (g)  0.0       n/a       10        503    74,00
 R14     det. route  5      +22.5 (g)  0.0       n/a       5         652    74,006 / n/a             n/a
 R15     det. route  5      +16.0 (g)  0.0       n/a       0         3,160  74,006 / n/a             n/a
 R16     final       5      -14.2      -0.2      +1.2      0         2      74,006 / 201,926 (f)     n/a
+R17     final       5      -0.8       -0.0      -2.4      0         0      74,006 / 111,526         n/a
+S2      sign-off    5      -3.0       -0.0      met       n/a       0      73,721 / 111,526         n/a
 ======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
@@ -36,6 +38,7 @@ From R10 on, (g) marks slack at global route before the stage margin, where no c
 was possible; R16's slack is on the final stage's extraction with its two shorts allowed, and its
 placed count (f) includes fill. Hold is at FF after the tree.
 
-Records: ``r10_r16_clean_route.rst`` (R10 to R16 and the trials between them),
+S2 is the sign-off command's whole run on R17 (its hold is met at every corner). Records:
+``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,
 ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06),
 ``r07_placed_timing.rst`` (R07) and ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1).

@@ -1,12 +1,13 @@
-R10 to R16: towards a clean detailed route
-==========================================
+R10 to R17 and S2: a clean detailed route and its sign-off
+==========================================================
 
 R08 left about 3,700 router violations over the east column of dirty banks, where M6 is the only
 horizontal layer and carried both the pass-through and the dirty scan's 512 read bits. These runs
 took the block from there to the routed layout that sign-off ran on. Each one changed only what the
 run before it pointed at, and the table gives the figures of each stage (slack in ps at SS in ``func``
-before the stage margin). T1, T2 and T3 ran in a second checkout with one change each, named in the
-text. R14 is commit 4223471 with the repair order of 5d47c6d.
+before the stage margin). T1 and T2 ran in a second checkout with one change each, named in the text.
+R14 is commit 4223471 with the repair order of 5d47c6d, and R16 is commit 5662625 without its
+slivers.
 
 ======  ========  =========  ===========  ===========  ========  ============================
 run     commit    placed     clock tree   global rt.   overflow  router violations (calls)
@@ -19,7 +20,8 @@ T2      trial     +19.7      +0.7         -71.2        22        79, 48, 33, 33,
 R13     1c19d1f   +27.4      +12.3        +23.1        10        604 to 503 (6)
 R14     4223471+  +27.4      +12.3        +22.5        5         768 to 652 (6)
 R15     5d47c6d   +34.1      +5.1         +16.0        0         3,604 to 3,160 (6)
-R16     see below
+R16     5662625-  +40.2      +7.2         +16.3        0         1,378, 428, 286, 54, 2, 2 (6)
+R17     5662625   +33.6      +13.8        +30.8        0         1,430, 518, 57, 0 (4)
 ======  ========  =========  ===========  ===========  ========  ============================
 
 R10 was the first route after the dirty scan began to pick each column's mask beside the column.
@@ -53,10 +55,41 @@ track, and the violations went to their pins instead (3,160). The floorplan now 
 at a pin offset that every earlier run routed cleanly: 6 or 18 nm for R0 and 10, 20 or 38 nm for
 MY, measured from the pin edge to the next M5 track below it.
 
+R16 placed every macro so and routed to 2 violations, both M4 spacing between the two middle
+columns of page-entry banks: edge to edge they stood 20 nm apart once each took its pin offset, and
+their supply pins on M4 came too close. R17 stands them one period of the offset (0.452 um) apart,
+does the same between the cluster and the replay column, and blocks both slivers for cells. It
+routed clean in four calls, with setup at -0.7 ps and hold at -2.4 ps at FF on the flow's own
+extraction (one extraction for all corners).
+
+S2 is the sign-off command's whole run on R17 (every group, both modes, every corner), which took
+about 80 minutes with CI running beside it. Lines from its report::
+
+   PASS  lock, size, placement, structure, design, grid, crossings, lvs, equiv, parasitics,
+         electrical, rtl, corners, coverage, bench, macros, power, routing
+   FAIL  slack   setup/func/SS: -0.002985 ns (at least 0), ds_ready to
+                 u_dirty.u_scan.ds_mask[57]$_DFFE_PP_/D; 10 of 43665 endpoints miss, by 0.0154 ns in all
+   FAIL  ir      drop/VSS: 3.0277 % (at most 3), 21.2 mV at u_pipe.u_replay.g_part[1].u_rf.u_regfile
+
+The setup miss is the port ``ds_ready``, at its budget of 55% of the period, into the load enables
+of the scan's 75 output registers. The drop grew with the narrower M6 straps (the flow's own
+analysis at the slow corner read 3.1% on VDD and 3.4% on VSS against 2.2% in R08). Both are open
+in ``signoff/pending``.
+
+The ECO stage then ran on R17 with sign-off's parasitics of each corner (R17-ECO). It found no setup
+miss, because its timing of the port differs from sign-off's, and one hold miss of -4.5 ps at FF
+that sign-off does not see, for which it added 850 hold buffers and routed clean again. Its result
+(``9_eco``) was not signed off and is not the hand-off layout.
+
+RC correlation on R17 (``make rc-correlation``): over the 2,000 worst paths the placement-style wire
+RC reads a mean error of -0.38% and a mean absolute error of 1.40% against the extraction, within
+3%, but six paths are over 10%, the worst -14.9% (a 554 ps path from the output stage into the
+miss table that the estimate puts at 471 ps). The layer RC was not fitted again to this layout.
+
 Clock tree and hold, R13: insertion 277 to 299 ps at SS with 22 ps of skew and 41.7 ps of clock
 slew at a register; 8,549 hold buffers after the tree (636 at SRAM pins, 778 on scan inputs, 4,318
 on port data, 2,286 between registers), down from 12,419 in R08, because each clock gate's flops now
 form one run of their scan chain.
 
-Not checked in these runs: timing on extracted parasitics (none of R12 to R15 extracted, since the
-router left shorts), and the layout's DRC and LVS, which sign-off runs.
+Not checked in these runs: timing on extracted parasitics for R12 to R15, which the router left with
+shorts, and stage margins against S2, whose run was not complete when this record was written.

@@ -7,13 +7,15 @@ banks, and sends the quad on with a tiled physical address. Misses fetch their p
 from L2 and wait in a 64-quad replay buffer, every quad that leaves marks its 1 KiB tile in a
 per-page dirty mask, and a dirty scan streams the masks out at the end of a pass. A 1,024-bit
 color write bus passes through in exactly two clocks. The block is built for ASAP7 at 1.4 GHz
-(SS, 0.63 V, 100 C) with 27 SRAM macros, and it is not signed off yet.
+(SS, 0.63 V, 100 C) with 27 SRAM macros. It is routed and has been through a full sign-off run,
+which leaves one open item (a setup miss of 3 ps), so it is not signed off yet.
 
-![placed block](runs/vpt_placed.png)
+![routed block](runs/vpt_routed.png)
 
-The placed block at five lanes (run R07): page-entry banks in the centre, replay buffer east of
-them, dirty-mask banks in two columns against the side strips, requests entering north and
-translated writes leaving south.
+The routed block at five lanes (run R17). The page-entry banks stand in the centre with the replay
+buffer east of them, and the dirty-mask banks stand in two columns against the side strips, with a
+band at mid-height where M2 and M4 cross them. Requests enter north and translated writes leave
+south. The placed block, with the macros easier to see, is in `runs/vpt_placed.png` (run R07).
 
 ## Documents
 
@@ -50,38 +52,44 @@ Verilator, KLayout's Python module, rumur for `make model`, and the tools listed
 
 ## Targets and results
 
-Figures from commit `6e37cc6` unless a row says otherwise; run names refer to `runs/runs.rst`.
+Figures from sign-off run S2 on layout R17 (commit `5662625`, RTL of commit `1c19d1f`) unless a row
+says otherwise; run names refer to `runs/runs.rst`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| hit throughput | 100 quads per 100 lane-clocks | 100 | bench run workload |
-| hit latency | at most 10 clocks | 10 | bench runs |
-| streaming page after its fill | at least 80 | 91 | bench run hot_page |
-| RTL coverage | 90% of lines and branches | passes | sign-off coverage, run S1 |
+| hit throughput | 100 quads per 100 lane-clocks | 100 | bench run workload, S2 |
+| hit latency | at most 10 clocks | 10 | bench runs, S2 |
+| streaming page after its fill | at least 80 | 91 | bench run hot_page, S2 |
+| RTL coverage | 90% of lines and branches | passes | S2 coverage |
+| mutants | sign-off's bars (26 of 30, 14 of 20 in control) | 28 of 30, 20 of 20 | CI, `runs/m02_mutants.rst` |
 | lanes | 4 to 10, nearest 80,000 placed cells | 5 (82,119 placed cells without taps, R07) | R03 to R07 |
-| synthesized cells | at most 110,000 (one sign-off run) | 70,907 | R09 |
-| placed WNS at SS, func, 714 ps | no worse than -36 ps at this stage | +25.4 ps | R09 |
-| utilization at floorplan | 60% | 60.0% | floorplan check |
-| outline | 1.6:1, long side east-west | 244.9 x 153.1 um core, 1.600 | floorplan check |
+| synthesized cells | at most 110,000 | 74,006 (73,721 as sign-off counts) | R17, S2 size |
+| placed WNS at SS, func, 714 ps | no worse than -36 ps at placement | +33.6 ps | R17 |
+| utilization at floorplan | 60% | 60.0% | `runs/outline.rst` |
+| outline | 1.6:1, long side east-west | core 242.622 x 150.120 um (36,422.4 um2), die 246.942 x 154.440 um | `runs/outline.rst` |
 | SLVT share | at most 35% of cells | 0% (LVT only) | synthesis |
-| port-register skew | within 35.7 ps of the mean | 11.5 ps after the tree, 26.6 ps routed | R08 |
-| clock slew at registers | under 60 ps at the typical corner | 38.3 ps at SS | R08 |
-| static IR drop | 3% per rail | 2.2% at the slow supply; S1 passes | R08, S1 |
-| routed setup WNS | 0 | -47.4 ps | S1 (older RTL, unclean route) |
-| router DRC | 0 | 3,736 violations | R08 |
-| RC correlation | mean within 3%, none over 10% | not measured on a clean route | |
-| stage margins | each stage within 20 ps of sign-off | not measured on a clean route | |
-| sign-off | SIGNOFF PASS | not reached | |
+| router DRC | 0 | 0 (router), routing and DRC groups of S2 | R17, S2 |
+| routed setup WNS, SS, func | 0 | -3.0 ps at 10 endpoints (open) | S2 slack |
+| routed hold | 0 | met at every corner in both modes | S2 slack |
+| static IR drop | 3% per rail | VDD passes, VSS 3.03% (open) | S2 ir |
+| LVS, equivalence, crossings, electrical | pass | pass | S2 |
+| RC correlation | mean within 3%, none over 10% | mean 1.40%, 6 of 2,000 paths over 10% (open) | `make rc-correlation` on R17 |
+| sign-off | SIGNOFF PASS | not reached: two open items | S2 |
 
 ## Status
 
-The block is not signed off. The RTL, the testbench (twelve runs, all passing), the protocol models
-and the flow through placement are complete, and placement meets timing at 714 ps. Detailed routing
-does not yet come out clean: M6 over the east column of dirty banks is full, because the
-pass-through bus and the dirty scan's gathering of the west banks' read data both cross it (see
-`runs/r08_first_route.rst`). RTL freeze has not been declared.
+The block is routed clean at full size (run R17) and has been through a whole sign-off run in both
+modes and at every corner (S2). Two items stay open and are listed in `signoff/pending` with their
+figures: a setup miss of 3.0 ps at SS from `ds_ready` into the dirty scan's output registers, and a
+static drop of 3.03% on VSS at the replay buffer, which came with narrowing the M6 straps to free
+routing tracks across the dirty columns. The route check of CI lists the flow's own small slack
+misses of the same layout, and the RC correlation check lists six paths over 10%.
 
-Open items are listed in `signoff/pending` (the mutant check, which cannot yet judge because the
-no-mutant run of `core_reset` fails on the RTL as Yosys reads it) and in `doc/design_review.rst`
-(two findings on the AHB side, CR-8 and CR-9, are still to be fixed). CI runs the flow to placement,
-not yet through routing.
+The RTL is frozen at commit `1c19d1f` (see the plan's section on RTL freeze). A later RTL change
+needs a reason from a report, a review or a failing test, and a change to the architecture gets a
+row in `doc/design_review.rst`, whose findings CR-1 to CR-13 are all answered. The outline at
+freeze is recorded in `runs/outline.rst`.
+
+CI runs the bench, coverage and mutants, and the flow at full size through detailed routing with
+the route check and the equivalence of the routed netlist (14 steps in about 25 minutes on this
+machine).
