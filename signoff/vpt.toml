@@ -1,5 +1,8 @@
 include = "signoff/vpt.limits.toml"
 design = "design.json"
+# The timing audit of the routed block (groups constrained and clocks) ran past the stock hour at
+# 111,000 cells, so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/vpt/synth/vpt.v"
