@@ -71,6 +71,13 @@ about 80 minutes with CI running beside it. Lines from its report::
                  u_dirty.u_scan.ds_mask[57]$_DFFE_PP_/D; 10 of 43665 endpoints miss, by 0.0154 ns in all
    FAIL  ir      drop/VSS: 3.0277 % (at most 3), 21.2 mV at u_pipe.u_replay.g_part[1].u_rf.u_regfile
 
+   ERROR constrained, clocks   openroad had not finished after 60 minutes (the timing audit
+                               of func and shift at SS)
+
+The two groups that time out rest on one timing audit of every path, which ran single-threaded for
+over an hour in each mode at 111,000 cells. The configuration now sets ``patience = 3``; a run of
+those two groups with it had not ended when this record was written.
+
 The setup miss is the port ``ds_ready``, at its budget of 55% of the period, into the load enables
 of the scan's 75 output registers. The drop grew with the narrower M6 straps (the flow's own
 analysis at the slow corner read 3.1% on VDD and 3.4% on VSS against 2.2% in R08). Both are open

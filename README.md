@@ -74,13 +74,15 @@ says otherwise; run names refer to `runs/runs.rst`.
 | static IR drop | 3% per rail | VDD passes, VSS 3.03% (open) | S2 ir |
 | LVS, equivalence, crossings, electrical | pass | pass | S2 |
 | RC correlation | mean within 3%, none over 10% | mean 1.40%, 6 of 2,000 paths over 10% (open) | `make rc-correlation` on R17 |
-| sign-off | SIGNOFF PASS | not reached: two open items | S2 |
+| sign-off | SIGNOFF PASS | not reached: two items fail, two groups timed out | S2 |
 
 ## Status
 
 The block is routed clean at full size (run R17) and has been through a whole sign-off run in both
-modes and at every corner (S2). Two items stay open and are listed in `signoff/pending` with their
-figures: a setup miss of 3.0 ps at SS from `ds_ready` into the dirty scan's output registers, and a
+modes and at every corner (S2). Two of its groups, `constrained` and `clocks`, were not judged,
+because the timing audit behind them had not finished within the stock hour; the configuration now
+triples the time-outs, and both stay open in `signoff/pending` until a run ends them. Two items
+fail and stay open with their figures: a setup miss of 3.0 ps at SS from `ds_ready` into the dirty scan's output registers, and a
 static drop of 3.03% on VSS at the replay buffer, which came with narrowing the M6 straps to free
 routing tracks across the dirty columns. The route check of CI lists the flow's own small slack
 misses of the same layout, and the RC correlation check lists six paths over 10%.
