@@ -88,6 +88,11 @@ miss, because its timing of the port differs from sign-off's, and one hold miss 
 that sign-off does not see, for which it added 850 hold buffers and routed clean again. Its result
 (``9_eco``) was not signed off and is not the hand-off layout.
 
+Stage margins against S2 (``make stage-margins``): placement read +33.6 ps, the clock tree +13.8 ps
+and global routing +30.8 ps, against sign-off's -3.0 ps, so on this layout every stage was 17 to
+37 ps optimistic, where R08 had global routing 20 to 25 ps pessimistic. The check fails, and the
+margins are listed as open until they are derived again.
+
 RC correlation on R17 (``make rc-correlation``): over the 2,000 worst paths the placement-style wire
 RC reads a mean error of -0.38% and a mean absolute error of 1.40% against the extraction, within
 3%, but six paths are over 10%, the worst -14.9% (a 554 ps path from the output stage into the
@@ -98,5 +103,8 @@ slew at a register; 8,549 hold buffers after the tree (636 at SRAM pins, 778 on 
 on port data, 2,286 between registers), down from 12,419 in R08, because each clock gate's flops now
 form one run of their scan chain.
 
-Not checked in these runs: timing on extracted parasitics for R12 to R15, which the router left with
-shorts, and stage margins against S2, whose run was not complete when this record was written.
+S2 ended in SIGNOFF FAIL with 22 groups passed; ``record`` failed because ``runs/signoff.csv`` has
+no row yet, since the run was made without ``--record``. Not checked in these runs: timing on
+extracted parasitics for R12 to R15, which the router left with shorts. The hand-off views were
+written from R17 (``make handoff``), one session a corner, and were read only for their
+clock-to-output spread (an output at 452, 330 and 261 ps at SS, TT and FF).

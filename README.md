@@ -74,14 +74,16 @@ says otherwise; run names refer to `runs/runs.rst`.
 | static IR drop | 3% per rail | VDD passes, VSS 3.03% (open) | S2 ir |
 | LVS, equivalence, crossings, electrical | pass | pass | S2 |
 | RC correlation | mean within 3%, none over 10% | mean 1.40%, 6 of 2,000 paths over 10% (open) | `make rc-correlation` on R17 |
-| sign-off | SIGNOFF PASS | not reached: two items fail, two groups timed out | S2 |
+| stage margins | each stage foretells sign-off | placement +36.6 ps, tree +16.8 ps, global route +33.8 ps off (open) | `make stage-margins` on R17 and S2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; slack and ir fail; four groups timed out; no record yet | S2 |
 
 ## Status
 
 The block is routed clean at full size (run R17) and has been through a whole sign-off run in both
-modes and at every corner (S2). Two of its groups, `constrained` and `clocks`, were not judged,
-because the timing audit behind them had not finished within the stock hour; the configuration now
-triples the time-outs, and both stay open in `signoff/pending` until a run ends them. Two items
+modes and at every corner (S2). Four of its groups (`constrained`, `clocks`, `sdc` and `exceptions`) were not
+judged, because the timing audit behind them had not finished within the stock hour; the
+configuration now triples the time-outs, and they stay open in `signoff/pending` until a run ends
+them, as does `record`, since `runs/signoff.csv` is written only by a run with `--record`. Two items
 fail and stay open with their figures: a setup miss of 3.0 ps at SS from `ds_ready` into the dirty scan's output registers, and a
 static drop of 3.03% on VSS at the replay buffer, which came with narrowing the M6 straps to free
 routing tracks across the dirty columns. The route check of CI lists the flow's own small slack
