@@ -123,6 +123,7 @@ check-bad-inputs: $(NETLIST) $(BUILD)/4_place.odb
 	if CHECK_FAULT=macro_r90 $(LAYOUT) scripts/check_floorplan.tcl; then echo "turned macro passed"; exit 1; fi
 	if CHECK_FAULT=pin_edge $(LAYOUT) scripts/check_floorplan.tcl; then echo "pin off its edge passed"; exit 1; fi
 	if CHECK_FAULT=chain_fork $(LAYOUT) scripts/check_floorplan.tcl; then echo "forked chain passed"; exit 1; fi
+	if CHECK_FAULT=die_grown $(LAYOUT) scripts/check_floorplan.tcl; then echo "wider die passed"; exit 1; fi
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(BUILD)/scan_chains.txt \
 	  --write-swapped $(CHECKS)/bad/swapped.v
 	if $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS)/bad/swapped.v --chains $(BUILD)/scan_chains.txt \

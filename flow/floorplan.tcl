@@ -25,30 +25,25 @@ foreach inst [$block getInsts] {
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # Outline
-# The die is 1.6:1, long side east-west, and the core inside its margin holds the
-# cells and macros at 60%. Core edges fall on the site and row grid.
+# The outline was fixed at RTL freeze (die 246.942 x 154.440 um, 1.6:1, 60% of the core at the
+# floorplan of the frozen netlist), so it stays put whatever a later netlist needs. The core sits
+# one grid step (2.16 um, common to rows, sites and M4 tracks) inside the die.
 set tap_cell TAPCELL_ASAP7_75t_L
 set site [[[ord::get_db] findMaster $tap_cell] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-
-# Die to core margin: one step of the common grid of rows, sites and M4 tracks
 set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 proc gcd {a b} { return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}] }
 proc lcm {a b} { return [expr {$a / [gcd $a $b] * $b}] }
 set grid_step [lcm [lcm $site_width $row_height] $m4_pitch]
+set die_width [dbu 246.942]
+set die_height [dbu 154.440]
 set margin $grid_step
-
-# With core width w = 1.6 h + 1.2 m, the die (w + 2m) by (h + 2m) is 1.6:1.
-set utilization 0.60
-set aspect 1.6
-set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
-set width_offset [expr {($aspect - 1) * 2 * $margin}]
-set exact_height [expr {(sqrt($width_offset ** 2 + 4 * $aspect * $core_target) - $width_offset) / (2 * $aspect)}]
-set core_height [expr {round($exact_height / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $exact_height + $width_offset) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+if {$margin != [dbu 2.160] || $core_width % $site_width || $core_height % $row_height} {
+  error "core [microns $core_width] x [microns $core_height] um is off the site grid"
+}
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
   -core_area [list [microns $margin] [microns $margin] \

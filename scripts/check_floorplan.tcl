@@ -45,6 +45,10 @@ switch $fault {
     set y [expr {[[$block getDieArea] yMin] + [$box getDY] / 2}]
     place_pin -pin_name {rq_valid[0]} -layer M5 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
+  die_grown {
+    set die [$block getDieArea]
+    $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 2160}] [$die yMax]]
+  }
   chain_fork {
     # rewired below, once the chain tracer exists, because port buffers sit in front of the chains
   }
@@ -93,7 +97,9 @@ set utilization [expr {100 * ($floorplan_area + $macro_area) / $core_area}]
 set now [expr {100 * ($cell_area + $macro_area + [area $taps]) / $core_area}]
 report [expr {abs($utilization - 60) <= 2}] [format "utilization %.1f%% at floorplan (60 +/- 2), %.1f%% now with taps" $utilization $now]
 
-# Outline
+# Outline, fixed at RTL freeze
+report [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] == round(246.942 * $dbu) && [$die dy] == round(154.440 * $dbu)}] \
+  [format "die %s x %s um (246.942 x 154.440 as fixed at RTL freeze)" [microns [$die dx]] [microns [$die dy]]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 report [expr {abs($aspect - 1.6) <= 0.05}] [format "outline %s x %s um, aspect %.3f (1.6 +/- 0.05, long side east-west)" \
   [microns [$die dx]] [microns [$die dy]] $aspect]

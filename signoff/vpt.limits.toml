@@ -96,3 +96,8 @@ min = 100
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: die 246.942 x 154.440 um, 1.6:1, 60% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 38140
