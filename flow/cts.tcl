@@ -178,6 +178,7 @@ global_connect
 
 # Repair
 estimate_parasitics -placement
+read_constraints
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 

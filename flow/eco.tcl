@@ -13,18 +13,9 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # Parasitics
-# Sign-off's own extraction is read where a run left it, one file for each corner, since one read for
-# all corners left fast-corner hold a few ps off. Otherwise the final stage's extraction serves. This
-# session extracts nothing before routing, because the extraction drops the router's patches.
-set spef_dir [expr {[info exists ::env(SIGNOFF_SPEF_DIR)] ? $::env(SIGNOFF_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-  foreach {scene corner} {ss SS ff FF shift_ss SS shift_ff FF} {
-    read_spef -corner $scene $spef_dir/$corner.spef
-  }
-  puts "parasitics from $spef_dir"
-} else {
-  read_spef $build_dir/8_final.spef
-}
+# The final stage's extraction serves, since this session extracts nothing before routing: the
+# extraction drops the router's patches.
+read_extracted $build_dir/8_final.spef
 write_summary 9_eco_before
 
 # Repair
@@ -108,7 +99,7 @@ if {$markers} {
 # The extraction reaches the timer only through a SPEF file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/9_eco.spef
-read_spef $build_dir/9_eco.spef
+read_extracted $build_dir/9_eco.spef
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $report_dir/9_eco_endpoints.rpt
 report_checks -path_delay min -scenes {ff shift_ff} -group_path_count 5 > $report_dir/9_eco_hold_paths.rpt
 write_summary 9_eco [list eco_cells [llength $changed] rerouted_nets [dict size $touched] router_violations 0]

@@ -36,7 +36,7 @@ if {$route_markers} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
 write_spef $build_dir/8_final.spef
-read_spef $build_dir/8_final.spef
+read_extracted $build_dir/8_final.spef
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $report_dir/8_final_endpoints.rpt
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
   > $report_dir/8_final_paths.rpt

@@ -22,6 +22,7 @@ foreach {layer adjustment} $grt_layer_adjustments {
 file delete $report_dir/6_grt_congestion.rpt $report_dir/6_grt_congestion_repair.rpt
 global_route -congestion_report_file $report_dir/6_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 write_summary 6_grt_before_repair [list overflow [count_overflow $report_dir/6_grt_congestion.rpt]]
 
 # Repair
@@ -37,7 +38,9 @@ repair_timing -hold -hold_margin $grt_hold_margin
 write_hold_report $report_dir/6_grt_hold_buffers.txt $before
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
-estimate_parasitics -global_routing
+# The estimates are kept, one file a scene, to be compared with the extraction of the routed block.
+estimate_parasitics -global_routing -spef_file $build_dir/6_grt.spef
+read_constraints
 check_placement -verbose
 
 # Reports

@@ -1,7 +1,6 @@
 # Functional and shift modes at both corners, once the clock tree stands
 
-# The first mode takes over the corners that the technology set-up made, and its constraints are
-# read again, so that port delays count from the mean arrival at the registers.
+# The first mode takes over the corners that the technology set-up made.
 set ::clock_tree_built 1
 set_mode func
 read_sdc $func_sdc
@@ -12,3 +11,23 @@ foreach corner {ss ff} {
 }
 read_sdc $shift_sdc
 set_mode func
+
+# Port delays count from the mean clock arrival at the registers, which the constraints take from
+# the parasitics at hand. They are read again whenever new parasitics come in, so that the stages and
+# sign-off time the ports alike.
+proc read_constraints {} {
+  set_mode func
+  read_sdc $::func_sdc
+  set_mode shift
+  read_sdc $::shift_sdc
+  set_mode func
+}
+
+# Extracted parasitics go to every scene. ASAP7 has one set of RC rules, so the slow and the fast
+# corner read the same file, and one read without a scene left the fast corner unannotated.
+proc read_extracted {file} {
+  foreach scene {ss ff shift_ss shift_ff} {
+    read_spef -corner $scene $file
+  }
+  read_constraints
+}

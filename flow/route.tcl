@@ -47,7 +47,7 @@ if {$markers} {
   # The extraction reaches the timer only through a SPEF file.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/7_route.spef
-  read_spef $build_dir/7_route.spef
+  read_extracted $build_dir/7_route.spef
   report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $report_dir/7_route_endpoints.rpt
   report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} \
     > $report_dir/7_route_paths.rpt

@@ -330,7 +330,7 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
   set spef $out_dir/$stage.spef
   write_spef $spef
 }
-read_spef $spef
+read_extracted $spef
 foreach {check side mode scene} {
   setup max func ss hold min func ss hold min func ff
   setup max shift shift_ss hold min shift shift_ss hold min shift shift_ff
