@@ -38,7 +38,10 @@ foreach corner {ss ff} {
 source $platform/liberty_suppressions.tcl
 
 # wire RC before routing
+# The kit's RC is taken over by the values fitted to this block's routed nets, which carry more
+# coupling than the kit's own fit.
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 # The tree is routed on M4 and up, so clock nets are estimated as M5 wire, not the platform's mean.
 set_wire_rc -clock -layer M5
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the grid.

@@ -104,7 +104,7 @@ def fit_wire_rc(folder, run, output, trial=None):
 
     Without a trial the signal RC prices the Steiner length at the routed nets' summed R and C. A trial
     run on those values then places the signal RC between them and the flow's by the path delays."""
-    for name in ["routed.def", "routed.spef", "estimated_nets.csv", "estimated_rc.txt", "paths.csv"]:
+    for name in ["routed.def", "routed.spef", "estimated_nets.csv", "estimated_rc.txt", "placement.csv"]:
         if not (folder / name).is_file():
             sys.exit(f"rc_correlation: no file {folder / name}")
     lengths = routed_lengths(folder / "routed.def")
@@ -131,7 +131,7 @@ def fit_wire_rc(folder, run, output, trial=None):
     share = 1.0
     if trial:
         # Each path's delay is taken as linear in the step from the flow's RC to the fitted RC.
-        before, after = read_errors(folder / "paths.csv"), read_errors(trial)
+        before, after = read_errors(folder / "placement.csv"), read_errors(trial)
         pairs = [(before[key][0], before[key][1], after[key][1]) for key in before if key in after]
         steps = [step / 100 for step in range(0, 151)]
         share = min(steps, key=lambda step: sum(abs(low + step * (high - low) - real) / real
@@ -157,10 +157,10 @@ def fit_wire_rc(folder, run, output, trial=None):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("paths", type=Path, help="paths.csv of rc_correlation.tcl")
+    parser.add_argument("paths", type=Path, help="paths.csv or placement.csv of rc_correlation.tcl")
     parser.add_argument("--report", type=Path, help="file for the summary")
     parser.add_argument("--fit", type=Path, metavar="TCL", help="write wire RC fitted to the extraction")
-    parser.add_argument("--trial", type=Path, help="paths.csv of a run on the first fit")
+    parser.add_argument("--trial", type=Path, help="placement.csv of a run on the first fit")
     parser.add_argument("--run", default="the routed block", help="database named in the fitted file")
     args = parser.parse_args()
 

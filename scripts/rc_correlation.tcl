@@ -39,7 +39,7 @@ if {$::env(RC_PARASITICS) eq "extracted"} {
   }
   write_spef $out_dir/routed.spef
   write_def $out_dir/routed.def
-  read_spef $out_dir/routed.spef
+  read_spef -corner ss $out_dir/routed.spef
 
   set ends [find_timing_paths -path_delay max -corner ss -group_path_count $path_count -endpoint_path_count 1]
   set ends [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $ends]
@@ -59,11 +59,19 @@ if {$::env(RC_PARASITICS) eq "extracted"} {
   exit
 }
 
-# the same pairs of pins on placement estimates
-estimate_parasitics -placement
+# The same pairs of pins on estimates: those that the global-route stage made from its guides with
+# the layer RC, which the correlation judges, or placement estimates, to which the signal wire RC is
+# fitted.
+if {$::env(RC_PARASITICS) eq "global"} {
+  read_spef -corner ss $::env(RC_ESTIMATE)
+  set paths_file $out_dir/paths.csv
+} else {
+  estimate_parasitics -placement
+  set paths_file $out_dir/placement.csv
+}
 set input [open $out_dir/extracted.csv]
 gets $input
-set csv [open $out_dir/paths.csv w]
+set csv [open $paths_file w]
 puts $csv "startpoint,endpoint,extracted_ps,estimated_ps,slack_ps,faults,same_pins"
 while {[gets $input line] >= 0} {
   lassign [split $line ,] start end extracted slack faults pins
@@ -77,6 +85,10 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $csv
+puts "rc correlation: paths timed on $::env(RC_PARASITICS) estimates in $paths_file"
+if {$::env(RC_PARASITICS) eq "global"} {
+  exit
+}
 
 # estimated wire capacitance of every signal net, for fitting the wire RC to the extraction
 set block [ord::get_db_block]
@@ -95,4 +107,3 @@ set stream [open $out_dir/estimated_rc.txt w]
 puts $stream "signal_kohm_per_um [expr {1e-9 * [est::wire_signal_resistance]}]"
 puts $stream "signal_ff_per_um [expr {1e9 * [est::wire_signal_capacitance]}]"
 close $stream
-puts "rc correlation: paths timed on estimates in $out_dir/paths.csv"
