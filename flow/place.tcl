@@ -332,7 +332,9 @@ report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capac
   > $report_dir/4_place_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 > $report_dir/4_place_hold_paths.rpt
 set summary [open $report_dir/4_place_summary.txt w]
-puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts $summary "setup_wns_ps [format %.1f [expr {[sta::worst_slack -max] - $place_setup_margin}]]"
+puts $summary "setup_wns_timed_ps [format %.1f [sta::worst_slack -max]]"
+puts $summary "setup_margin_ps $place_setup_margin"
 puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 puts $summary "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"

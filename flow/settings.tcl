@@ -15,9 +15,15 @@ set place_density 0.65
 set place_seed 1
 
 # repair
+# Repair keeps a tenth of every slew and capacitance limit free, because sign-off times the routed
+# wires, which run longer than the estimates, and the ECO's buffers add load.
 set slew_margin 10
 set cap_margin 10
-set place_setup_margin 0
+
+# A stage's setup margin is what its timing is expected to lose by sign-off, in ps: the stage repairs
+# to it, and its WNS less the margin foretells sign-off. Placement times ideal clocks on Steiner wires,
+# so the tree's skew and insertion, the detours of routing and the hold buffers are all still to come.
+set place_setup_margin 20
 
 # clock tree
 set clock_root_cell BUFx16f_ASAP7_75t_L
@@ -30,10 +36,9 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 0
 set sram_clock_tolerance 10
 set sram_wire_cost 0.5
-# A stage's setup margin is what its timing is expected to gain or lose by sign-off, in ps: the stage
-# repairs to it, and its WNS less the margin foretells sign-off. After the tree the placement estimate
-# of the wires came within 2 ps of sign-off's WNS on this block, so this margin is 0.
-set cts_setup_margin 0
+# After the tree the clocks are propagated, but the wires are still Steiner estimates without detours,
+# and the hold buffers of global routing are still to come.
+set cts_setup_margin 15
 # Hold is repaired again after global routing, so it gets no margin here.
 set cts_hold_margin 0
 
@@ -43,9 +48,9 @@ set cts_hold_margin 0
 # stock reserve of a quarter the global route overflows there. M2 keeps some back for access to the
 # cells' pins. The vertical layers stay near 40% used and keep the stock reserve.
 set grt_layer_adjustments {M2 0.15 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
-# Global-route parasitics price each guide with its detours at the resistance of its layers, and read
-# 20 to 25 ps pessimistic against sign-off on this block, so the margin is negative.
-set grt_setup_margin -20
+# Global-route parasitics price each guide with its detours at the layer RC fitted to this block, and
+# the detailed route adds its own detours and vias on the most crowded nets.
+set grt_setup_margin 10
 # Hold after global routing came within 5 ps of the extracted hold, and the few ends that then miss
 # are left to the repair on the routed block, so hold gets no margin.
 set grt_hold_margin 0
