@@ -80,18 +80,20 @@ port_budget $core [expr {0.50 * $core_period}] [concat scan_en scan_mode $core_c
 port_budget $fabric [expr {0.50 * $fabric_period}] {scan_in[16] scan_out[16]}
 
 # crossings
-set core_registers [all_registers -clock core_clk]
-set fabric_registers [all_registers -clock fabric_clk]
+# The bounds name the two clocks rather than their registers, which covers the same register paths
+# and keeps the timer from matching every path against lists of tens of thousands of pins.
+set core_clock [get_clocks core_clk]
+set fabric_clock [get_clocks fabric_clk]
 
 # The core and fabric clocks are asynchronous. Every crossing goes through a two-flop synchronizer, or
 # carries data that a synchronized request qualifies, so we bound it to one core period and drop hold.
-set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $fabric_registers
+set_max_delay $core_period -ignore_clock_latency -from $core_clock -to $fabric_clock
 # Hold between the asynchronous clocks has no meaning, see the bound above.
-set_false_path -hold -from $core_registers -to $fabric_registers
+set_false_path -hold -from $core_clock -to $fabric_clock
 # Fabric to core, bounded as above for the same reason.
-set_max_delay $core_period -ignore_clock_latency -from $fabric_registers -to $core_registers
+set_max_delay $core_period -ignore_clock_latency -from $fabric_clock -to $core_clock
 # Hold between the asynchronous clocks has no meaning, see the bound above.
-set_false_path -hold -from $fabric_registers -to $core_registers
+set_false_path -hold -from $fabric_clock -to $core_clock
 
 # The core reset is asynchronous at the pin and enters only the first stage of the core's reset
 # synchronizer, which needs a bound of one core period. The ? stands for the hierarchy separator,
