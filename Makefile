@@ -25,7 +25,7 @@ include tools/tools.mk
 RTL := rtl/vpt_pkg.sv $(filter-out rtl/vpt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CELL_LISTS := $(addprefix $(BUILD)/cells/,dont_use.txt clock.txt hold.txt tie.txt filler.txt vt_groups.txt)
 NETLIST := $(BUILD)/synth/vpt.v
-LAYOUT_INPUTS := flow/tech.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(CELL_LISTS)
+LAYOUT_INPUTS := flow/tech.tcl flow/layer_rc.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk $(CELL_LISTS)
 STAGE_HELPERS := flow/modes.tcl flow/reports.tcl tools/layout.tcl constraints/shift.sdc
 
 .PHONY: all synth floorplan pdn scan place cts grt route final eco handoff check-cells check-bad-inputs check-floorplan ci clean FORCE
@@ -81,21 +81,21 @@ $(eval $(call layout_stage,8_final,$(BUILD)/7_route.odb,flow/final.tcl,$(STAGE_H
 $(BUILD)/%.gds: $(BUILD)/%.odb flow/gds.py
 	$(PYTHON) flow/gds.py $(BUILD)/$*.def $@ > $(LOGS)/$*_gds.log || { tail -n 20 $(LOGS)/$*_gds.log; exit 1; }
 
-# Engineering change on the routed block, from sign-off's parasitics where a run left them
-SIGNOFF_SPEF_DIR ?= build/signoff/vpt/parasitics
-export SIGNOFF_SPEF_DIR
-$(eval $(call layout_stage,9_eco,$(BUILD)/8_final.odb,flow/eco.tcl,$(STAGE_HELPERS) $(BUILD)/8_final.spef $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef),$(ROUTE_LAYOUT)))
+# Engineering change on the routed block, on the final stage's extraction
+$(eval $(call layout_stage,9_eco,$(BUILD)/8_final.odb,flow/eco.tcl,$(STAGE_HELPERS),$(ROUTE_LAYOUT)))
 
 # Hand-off views: GDS, abstract, netlist, parasitics, constraints and a timing view per corner
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
 HANDOFF_FILES := vpt.lef vpt.v vpt.spef vpt_func.sdc vpt_shift.sdc
+# the stage that is handed off and signed off
+export HANDOFF_STAGE := 9_eco
 export HANDOFF_DIR := $(HANDOFF)
-$(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) &: $(BUILD)/8_final.odb flow/handoff.tcl flow/modes.tcl | $(LOGS)
+$(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) &: $(BUILD)/$(HANDOFF_STAGE).odb flow/handoff.tcl flow/modes.tcl | $(LOGS)
 	$(LAYOUT) -log $(LOGS)/handoff.log flow/handoff.tcl > /dev/null || { tail -n 20 $(LOGS)/handoff.log; exit 1; }
 $(HANDOFF)/vpt_%.lib: $(HANDOFF)/vpt.spef flow/views.tcl constraints/func.sdc
 	VIEW_CORNER=$* $(LAYOUT) -log $(LOGS)/view_$*.log flow/views.tcl > /dev/null || { tail -n 20 $(LOGS)/view_$*.log; exit 1; }
-$(HANDOFF)/vpt.gds: $(BUILD)/8_final.gds
+$(HANDOFF)/vpt.gds: $(BUILD)/$(HANDOFF_STAGE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -154,6 +154,8 @@ VT_TAG_LVT := L
 VT_TAG_SLVT := SL
 VT_TAG_RVT := R
 RC_DB ?= $(BUILD)/7_route.odb
+# the run that the fitted RC names
+RC_RUN ?= $(RC_DB)
 .PHONY: scan-shift four-state equiv rc-correlation layer-rc stage-margins
 
 $(CHECKS) $(CHECKS)/bad:
@@ -183,27 +185,39 @@ equiv: $(CHECK_NETLIST) $(NETLIST)
 	$(EQUIV) --netlist $(CHECK_NETLIST) --synthesized $(NETLIST) --rtl $(RTL) --macros $(MACRO_MODELS) \
 	  --vt $(FLOW_VT) --stages $(BUILD)/synth/stages --out $(CHECKS)/equiv
 
-# worst paths of the routed block on extracted and on estimated parasitics, a session each
+# Worst paths of the routed block on its extraction, and the same paths on the global-route stage's
+# estimates (layer RC on the guides) and on placement estimates (signal wire RC), a session each
 RC_DIR := $(CHECKS)/rc_correlation
-$(RC_DIR)/paths.csv: $(RC_DB) scripts/rc_correlation.tcl flow/tech.tcl $(wildcard flow/layer_rc.tcl) | $(CHECKS)
-	for parasitics in extracted estimated; do \
-	  RC_PARASITICS=$$parasitics RC_DB=$(RC_DB) RC_OUT=$(RC_DIR) $(LAYOUT) -log $(CHECKS)/rc_$$parasitics.log \
-	    scripts/rc_correlation.tcl > /dev/null || { tail -n 20 $(CHECKS)/rc_$$parasitics.log; exit 1; }; \
-	done
+RC_ESTIMATE ?= $(BUILD)/6_grt_ss.spef
+RC_TOOLS := scripts/rc_correlation.tcl flow/tech.tcl flow/layer_rc.tcl
+$(RC_DIR)/extracted.csv: $(RC_DB) $(RC_TOOLS) | $(CHECKS)
+	RC_PARASITICS=extracted RC_DB=$(RC_DB) RC_OUT=$(RC_DIR) $(LAYOUT) -log $(CHECKS)/rc_extracted.log \
+	  scripts/rc_correlation.tcl > /dev/null || { tail -n 20 $(CHECKS)/rc_extracted.log; exit 1; }
+
+$(RC_DIR)/paths.csv: $(RC_DIR)/extracted.csv $(RC_ESTIMATE)
+	RC_PARASITICS=global RC_ESTIMATE=$(RC_ESTIMATE) RC_DB=$(RC_DB) RC_OUT=$(RC_DIR) $(LAYOUT) \
+	  -log $(CHECKS)/rc_global.log scripts/rc_correlation.tcl > /dev/null || { tail -n 20 $(CHECKS)/rc_global.log; exit 1; }
+
+$(RC_DIR)/placement.csv: $(RC_DIR)/extracted.csv
+	RC_PARASITICS=placement RC_DB=$(RC_DB) RC_OUT=$(RC_DIR) $(LAYOUT) -log $(CHECKS)/rc_placement.log \
+	  scripts/rc_correlation.tcl > /dev/null || { tail -n 20 $(CHECKS)/rc_placement.log; exit 1; }
+
+$(BUILD)/6_grt_ss.spef: $(BUILD)/6_grt.odb ;
 
 rc-correlation: $(RC_DIR)/paths.csv
 	$(PYTHON) scripts/rc_correlation.py $< --report $(RC_DIR)/summary.txt
 
-# Wire RC fitted to the extraction. A trial run on the first fit sets the signal RC, and the result is
-# written for the technology set-up.
-layer-rc: $(RC_DIR)/paths.csv
-	$(PYTHON) scripts/rc_correlation.py $< --fit $(RC_DIR)/trial_rc.tcl --run $(RC_DB)
+# Wire RC fitted to the extraction: layer RC by least squares on the routed nets, and the signal wire
+# RC of the placement estimates from a trial run on the first fit. The result is written for the
+# technology set-up.
+layer-rc: $(RC_DIR)/placement.csv
+	$(PYTHON) scripts/rc_correlation.py $< --fit $(RC_DIR)/trial_rc.tcl --run '$(RC_RUN)'
 	mkdir -p $(RC_DIR)/trial
 	cp $(RC_DIR)/extracted.csv $(RC_DIR)/trial/
-	RC_TRIAL=$(RC_DIR)/trial_rc.tcl RC_PARASITICS=estimated RC_DB=$(RC_DB) RC_OUT=$(RC_DIR)/trial \
+	RC_TRIAL=$(RC_DIR)/trial_rc.tcl RC_PARASITICS=placement RC_DB=$(RC_DB) RC_OUT=$(RC_DIR)/trial \
 	  $(LAYOUT) -log $(CHECKS)/rc_trial.log scripts/rc_correlation.tcl > /dev/null \
 	  || { tail -n 20 $(CHECKS)/rc_trial.log; exit 1; }
-	$(PYTHON) scripts/rc_correlation.py $< --trial $(RC_DIR)/trial/paths.csv --fit flow/layer_rc.tcl --run $(RC_DB)
+	$(PYTHON) scripts/rc_correlation.py $< --trial $(RC_DIR)/trial/placement.csv --fit flow/layer_rc.tcl --run '$(RC_RUN)'
 
 stage-margins: $(BUILD)/8_final.odb
 	$(PYTHON) scripts/stage_margins.py --reports $(BUILD)/reports --signoff build/signoff/vpt/report.json \
@@ -290,6 +304,30 @@ $(ROUTE_BAD)/uncertainty.sdc: constraints/func.sdc | $(ROUTE_BAD)
 	echo 'set_clock_uncertainty -hold 1000 [get_clocks core_clk]' >> $@
 
 check-bad-inputs: $(ROUTE_BAD_INPUTS)
+
+# Sign-off
+# The block is built from its committed files to the stage that is handed off, the project's own
+# checks run on it, and the sign-off command judges it and records its figures in runs/signoff.csv.
+# Every part runs, and the target fails if any of them failed.
+PLACED_CELL_LIMIT := 160000
+SIGNOFF_JOBS := 4
+.PHONY: signoff signoff-own-checks slvt-share
+signoff: $(BUILD)/$(HANDOFF_STAGE).gds $(BUILD)/$(HANDOFF_STAGE).def
+	status=0; \
+	$(MAKE) --no-print-directory -k signoff-own-checks || status=1; \
+	signoff run signoff/vpt.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory stage-margins || status=1; \
+	exit $$status
+
+$(BUILD)/$(HANDOFF_STAGE).def: $(BUILD)/$(HANDOFF_STAGE).odb ;
+
+signoff-own-checks: scan-shift four-state rc-correlation slvt-share check-floorplan
+
+# Vt share on the netlist that is handed off
+slvt-share: $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_cells.py $(CHECK_NETLIST) --limit $(PLACED_CELL_LIMIT) \
+	  --vt-groups $(BUILD)/cells/vt_groups.txt --report $(CHECKS)/cells_$(CHECK_STAGE).txt
 
 ci:
 	bash scripts/ci.sh

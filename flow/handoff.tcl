@@ -1,7 +1,8 @@
 # Views of the finished block for the chip level: abstract, netlist, parasitics and constraints
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/vpt"}]
 set handoff_dir $::env(HANDOFF_DIR)
-read_db $build_dir/8_final.odb
+set stage $::env(HANDOFF_STAGE)
+read_db $build_dir/$stage.odb
 source [file join [file dirname [info script]] tech.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set func_sdc constraints/func.sdc
@@ -23,7 +24,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $handoff_dir/vpt.v
 
-file copy -force $build_dir/8_final.spef $handoff_dir/vpt.spef
+file copy -force $build_dir/$stage.spef $handoff_dir/vpt.spef
 
 # Constraints by mode, with the port delays counted from this layout's mean clock arrival
 write_sdc -mode func $handoff_dir/vpt_func.sdc

@@ -7,7 +7,7 @@ set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_vts [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "LVT"}]
 array set vt_tag {LVT L SLVT SL RVT R}
-read_db $build_dir/8_final.odb
+read_db $build_dir/$::env(HANDOFF_STAGE).odb
 
 # libraries of this corner alone
 set kit_corner [string toupper $corner]

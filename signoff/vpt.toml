@@ -1,13 +1,14 @@
 include = "signoff/vpt.limits.toml"
 design = "design.json"
-# The timing audit of the routed block (groups constrained and clocks) ran past the stock hour at
-# 111,000 cells, so every time-out is tripled.
-patience = 3
+# The timing audit behind the groups constrained, clocks, sdc and exceptions searches the paths of
+# each of the 4,194 ports alone, before and after the exceptions. Each search took about 2.4 s on the
+# routed block of 111,000 cells, so the audit needs four to five hours a mode.
+patience = 6
 
 [files]
 synth = "build/vpt/synth/vpt.v"
-def = "build/vpt/8_final.def"
-gds = "build/vpt/8_final.gds"
+def = "build/vpt/9_eco.def"
+gds = "build/vpt/9_eco.gds"
 
 [[mode]]
 name = "func"
