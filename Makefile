@@ -297,3 +297,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include doc/tables.mk
