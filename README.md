@@ -24,6 +24,8 @@ south. The placed block, with the macros easier to see, is in `runs/vpt_placed.p
 | `doc/plan.rst` | the specification with pipeline, floorplan, clocking, power and flow |
 | `doc/interface.rst` | ports, registers and behaviour, fully enough to verify from |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `doc/flow_data.rst` | the technology set-up, cell lists, RC correlation and stage margins, for the blocks that follow |
+| `doc/integration.rst` | outline, pins, macros, layers, clocks, resets, port budgets, power, scan and rate, for chip integration |
 | `model/README.rst` | the Murphi models of the miss, fill and replay rules |
 | `tb/README.rst` | the testbench and its runs |
 | `runs/runs.rst` | every run that decided something, with a record of each |
@@ -42,8 +44,9 @@ scan-shift simulations, the equivalence of the routed netlist with the RTL, and 
 of the project's own checks fails on a bad input.
 
 Other targets: `make synth`, `make place` and the later stages to `make final` (the GDS), `make eco`,
-`make handoff`, `make model` (the Murphi models, outside CI), `make check-floorplan`, `make rc-correlation`
-and `make stage-margins`.
+`make handoff`, `make model` (the Murphi models, outside CI), `make check-floorplan`, `make rc-correlation`,
+`make stage-margins` and `make doc-tables` (the generated tables of the two documents above, see
+`doc/flow_data.rst`).
 
 The project needs the sign-off command `signoff` (configured in `signoff/vpt.toml` with the locked
 limits in `signoff/vpt.limits.toml`), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
