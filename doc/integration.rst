@@ -17,7 +17,7 @@ File               Contents
 ``vpt.lef``        Abstract. Every layer from M1 to M9 is blocked over the whole die
                    around the pins, so the chip routes no wire over the block.
 ``vpt.v``          Netlist without fill, decap and tap cells
-``vpt.spef``       Parasitics of the final stage's extraction
+``vpt.spef``       Parasitics of the handed-off layout, from the flow's extraction
 ``vpt_func.sdc``,  Constraints of each mode, with the port delays counted from the mean
 ``vpt_shift.sdc``  clock arrival of this layout
 ``vpt_ss.lib``,    Timing views, one a corner, made without driving cells at the ports,

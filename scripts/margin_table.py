@@ -9,13 +9,12 @@ from pathlib import Path
 
 from rst_table import generated, table, write
 
-# stage, prefix of its settings, summary that holds its forecast
+# stage, prefix of its settings, summary that holds its forecast of sign-off
 STAGES = [
     ("placement", "place", "4_place"),
     ("clock tree", "cts", "5_cts"),
     ("global route", "grt", "6_grt"),
-    # The ECO times the layout that sign-off read before it changes anything.
-    ("ECO", "eco", "9_eco_before"),
+    ("ECO", "eco", "9_eco"),
 ]
 # summary key and sign-off figure for each kind of margin
 CHECKS = {
@@ -77,12 +76,18 @@ def main():
 
     if not args.signoff.is_file():
         sys.exit(f"margin_table: no sign-off report {args.signoff}")
-    figures = json.loads(args.signoff.read_text()).get("figures", {})
+    report = json.loads(args.signoff.read_text())
+    figures = report.get("figures", {})
+    signed_off = [Path(name).stem for name in report.get("inputs", {}) if name.endswith(".def")]
     settings = margins(args.settings)
 
     rows = []
-    for stage, prefix, report in STAGES:
-        values = summary(args.reports, report)
+    for stage, prefix, forecast in STAGES:
+        # Where sign-off read the layout before the ECO, the ECO's timing of that layout before its
+        # changes is the one to compare.
+        if forecast == "9_eco" and forecast not in signed_off:
+            forecast = "9_eco_before"
+        values = summary(args.reports, forecast)
         for kind, (key, figure, label) in CHECKS.items():
             name = f"{prefix}_{kind}_margin"
             if name not in settings:
