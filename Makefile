@@ -336,3 +336,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include doc/tables.mk
