@@ -186,38 +186,36 @@ equiv: $(CHECK_NETLIST) $(NETLIST)
 	  --vt $(FLOW_VT) --stages $(BUILD)/synth/stages --out $(CHECKS)/equiv
 
 # Worst paths of the routed block on its extraction, and the same paths on the global-route stage's
-# estimates (layer RC on the guides) and on placement estimates (signal wire RC), a session each
+# estimates from its guides, a session each
 RC_DIR := $(CHECKS)/rc_correlation
-RC_ESTIMATE ?= $(BUILD)/6_grt_ss.spef
+RC_GRT_DB ?= $(BUILD)/6_grt.odb
 RC_TOOLS := scripts/rc_correlation.tcl flow/tech.tcl flow/layer_rc.tcl
+KIT_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 $(RC_DIR)/extracted.csv: $(RC_DB) $(RC_TOOLS) | $(CHECKS)
 	RC_PARASITICS=extracted RC_DB=$(RC_DB) RC_OUT=$(RC_DIR) $(LAYOUT) -log $(CHECKS)/rc_extracted.log \
 	  scripts/rc_correlation.tcl > /dev/null || { tail -n 20 $(CHECKS)/rc_extracted.log; exit 1; }
 
-$(RC_DIR)/paths.csv: $(RC_DIR)/extracted.csv $(RC_ESTIMATE)
-	RC_PARASITICS=global RC_ESTIMATE=$(RC_ESTIMATE) RC_DB=$(RC_DB) RC_OUT=$(RC_DIR) $(LAYOUT) \
-	  -log $(CHECKS)/rc_global.log scripts/rc_correlation.tcl > /dev/null || { tail -n 20 $(CHECKS)/rc_global.log; exit 1; }
-
-$(RC_DIR)/placement.csv: $(RC_DIR)/extracted.csv
-	RC_PARASITICS=placement RC_DB=$(RC_DB) RC_OUT=$(RC_DIR) $(LAYOUT) -log $(CHECKS)/rc_placement.log \
-	  scripts/rc_correlation.tcl > /dev/null || { tail -n 20 $(CHECKS)/rc_placement.log; exit 1; }
-
-$(BUILD)/6_grt_ss.spef: $(BUILD)/6_grt.odb ;
+$(RC_DIR)/paths.csv: $(RC_DIR)/extracted.csv $(RC_GRT_DB)
+	RC_PARASITICS=global RC_GRT_DB=$(RC_GRT_DB) RC_OUT=$(RC_DIR) $(LAYOUT) -log $(CHECKS)/rc_global.log \
+	  scripts/rc_correlation.tcl > /dev/null || { tail -n 20 $(CHECKS)/rc_global.log; exit 1; }
 
 rc-correlation: $(RC_DIR)/paths.csv
 	$(PYTHON) scripts/rc_correlation.py $< --report $(RC_DIR)/summary.txt
 
-# Wire RC fitted to the extraction: layer RC by least squares on the routed nets, and the signal wire
-# RC of the placement estimates from a trial run on the first fit. The result is written for the
-# technology set-up.
-layer-rc: $(RC_DIR)/placement.csv
-	$(PYTHON) scripts/rc_correlation.py $< --fit $(RC_DIR)/trial_rc.tcl --run '$(RC_RUN)'
-	mkdir -p $(RC_DIR)/trial
-	cp $(RC_DIR)/extracted.csv $(RC_DIR)/trial/
-	RC_TRIAL=$(RC_DIR)/trial_rc.tcl RC_PARASITICS=placement RC_DB=$(RC_DB) RC_OUT=$(RC_DIR)/trial \
-	  $(LAYOUT) -log $(CHECKS)/rc_trial.log scripts/rc_correlation.tcl > /dev/null \
-	  || { tail -n 20 $(CHECKS)/rc_trial.log; exit 1; }
-	$(PYTHON) scripts/rc_correlation.py $< --trial $(RC_DIR)/trial/placement.csv --fit flow/layer_rc.tcl --run '$(RC_RUN)'
+# Layer RC fitted to the extraction by least squares, then placed between the kit's values and that
+# fit by two trials of the global-route estimates. The result is written for the technology set-up.
+layer-rc: $(RC_DIR)/extracted.csv $(RC_GRT_DB)
+	$(PYTHON) scripts/rc_correlation.py $< --fit $(RC_DIR)/fit_rc.tcl --run '$(RC_RUN)'
+	echo 'source $(KIT_RC)' > $(RC_DIR)/kit_rc.tcl
+	for trial in kit fit; do \
+	  mkdir -p $(RC_DIR)/$$trial; \
+	  cp $(RC_DIR)/extracted.csv $(RC_DIR)/$$trial/; \
+	  RC_TRIAL=$(RC_DIR)/$${trial}_rc.tcl RC_PARASITICS=global RC_GRT_DB=$(RC_GRT_DB) RC_OUT=$(RC_DIR)/$$trial \
+	    $(LAYOUT) -log $(CHECKS)/rc_$$trial.log scripts/rc_correlation.tcl > /dev/null \
+	    || { tail -n 20 $(CHECKS)/rc_$$trial.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/rc_correlation.py $< --fit flow/layer_rc.tcl --run '$(RC_RUN)' --kit-rc $(KIT_RC) \
+	  --trials $(RC_DIR)/kit/paths.csv $(RC_DIR)/fit/paths.csv
 
 stage-margins: $(BUILD)/8_final.odb
 	$(PYTHON) scripts/stage_margins.py --reports $(BUILD)/reports --signoff build/signoff/vpt/report.json \

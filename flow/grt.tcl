@@ -38,8 +38,7 @@ repair_timing -hold -hold_margin $grt_hold_margin
 write_hold_report $report_dir/6_grt_hold_buffers.txt $before
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
-# The estimates are kept, one file a scene, to be compared with the extraction of the routed block.
-estimate_parasitics -global_routing -spef_file $build_dir/6_grt.spef
+estimate_parasitics -global_routing
 read_constraints
 check_placement -verbose
 

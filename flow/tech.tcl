@@ -38,8 +38,8 @@ foreach corner {ss ff} {
 source $platform/liberty_suppressions.tcl
 
 # wire RC before routing
-# The kit's RC is taken over by the values fitted to this block's routed nets, which carry more
-# coupling than the kit's own fit.
+# The layer RC comes from a fit to this block's routed nets (make layer-rc), which keeps the kit's
+# values where they time the worst paths closest to the extraction.
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] layer_rc.tcl]
 # The tree is routed on M4 and up, so clock nets are estimated as M5 wire, not the platform's mean.

@@ -1,7 +1,9 @@
 # Worst setup paths at the slow corner in func, timed on extracted or on estimated parasitics
+# The estimates are those of the global-route stage: its database holds the same netlist as the
+# routed one, and its guides are priced with the layer RC of the technology set-up, or of a trial.
 set out_dir $::env(RC_OUT)
 set path_count 2000
-read_db $::env(RC_DB)
+read_db [expr {$::env(RC_PARASITICS) eq "extracted" ? $::env(RC_DB) : $::env(RC_GRT_DB)}]
 source [file join [file dirname [info script]] .. flow tech.tcl]
 source $::env(CHECK_OPTIONS)
 if {[info exists ::env(RC_TRIAL)]} {
@@ -59,19 +61,11 @@ if {$::env(RC_PARASITICS) eq "extracted"} {
   exit
 }
 
-# The same pairs of pins on estimates: those that the global-route stage made from its guides with
-# the layer RC, which the correlation judges, or placement estimates, to which the signal wire RC is
-# fitted.
-if {$::env(RC_PARASITICS) eq "global"} {
-  read_spef -corner ss $::env(RC_ESTIMATE)
-  set paths_file $out_dir/paths.csv
-} else {
-  estimate_parasitics -placement
-  set paths_file $out_dir/placement.csv
-}
+# the same pairs of pins on the global-route estimates
+estimate_parasitics -global_routing
 set input [open $out_dir/extracted.csv]
 gets $input
-set csv [open $paths_file w]
+set csv [open $out_dir/paths.csv w]
 puts $csv "startpoint,endpoint,extracted_ps,estimated_ps,slack_ps,faults,same_pins"
 while {[gets $input line] >= 0} {
   lassign [split $line ,] start end extracted slack faults pins
@@ -85,25 +79,4 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $csv
-puts "rc correlation: paths timed on $::env(RC_PARASITICS) estimates in $paths_file"
-if {$::env(RC_PARASITICS) eq "global"} {
-  exit
-}
-
-# estimated wire capacitance of every signal net, for fitting the wire RC to the extraction
-set block [ord::get_db_block]
-set scene [sta::cmd_scene]
-set nets [open $out_dir/estimated_nets.csv w]
-puts $nets "net,wire_ff"
-foreach net [get_nets *] {
-  set name [get_full_name $net]
-  set db_net [$block findNet $name]
-  if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
-    puts $nets [format "%s,%.5f" $name [expr {1e15 * [$net wire_capacitance $scene max]}]]
-  }
-}
-close $nets
-set stream [open $out_dir/estimated_rc.txt w]
-puts $stream "signal_kohm_per_um [expr {1e-9 * [est::wire_signal_resistance]}]"
-puts $stream "signal_ff_per_um [expr {1e9 * [est::wire_signal_capacitance]}]"
-close $stream
+puts "rc correlation: paths timed on global-route estimates in $out_dir/paths.csv"
