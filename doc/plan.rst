@@ -18,7 +18,9 @@ A 1,024-bit color bus crosses the block in two clocks.
 The block runs at 1.4 GHz, because the backend writes 44.8 Gsamples/s and a
 clock of eight quads carries 32 samples. It is one flat level, ``vpt``. The
 lanes meet in the coalescer and the miss table every clock, so any split into
-lane partitions would put the tightest loop on a boundary. What the ports and
+lane partitions would put the tightest loop on a boundary. Because there is no
+level below it, flat timing across a hierarchy does not apply here, and sign-off
+times the whole block flat in every run. What the ports and
 registers do is given in the bazaar-vpt interface specification, and this plan
 says how the block is built and laid out.
 
