@@ -23,6 +23,7 @@ set cap_margin 10
 # A stage's setup margin is what its timing is expected to lose by sign-off, in ps: the stage repairs
 # to it, and its WNS less the margin foretells sign-off. Placement times ideal clocks on Steiner wires,
 # so the tree's skew and insertion, the detours of routing and the hold buffers are all still to come.
+# R18 lost 35 ps from placement to sign-off, and the later stages repair part of that.
 set place_setup_margin 20
 
 # clock tree
@@ -36,9 +37,10 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 0
 set sram_clock_tolerance 10
 set sram_wire_cost 0.5
-# After the tree the clocks are propagated, but the wires are still Steiner estimates without detours,
-# and the hold buffers of global routing are still to come.
-set cts_setup_margin 15
+# After the tree, R18 read 14 ps worse than sign-off, because global routing repairs again and the
+# routed wires came out no slower than the estimates. The stage repairs to zero, so that it gives no
+# slack away.
+set cts_setup_margin 0
 # Hold is repaired again after global routing, so it gets no margin here.
 set cts_hold_margin 0
 
@@ -48,9 +50,10 @@ set cts_hold_margin 0
 # stock reserve of a quarter the global route overflows there. M2 keeps some back for access to the
 # cells' pins. The vertical layers stay near 40% used and keep the stock reserve.
 set grt_layer_adjustments {M2 0.15 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
-# Global-route parasitics price each guide with its detours at the layer RC fitted to this block, and
-# the detailed route adds its own detours and vias on the most crowded nets.
-set grt_setup_margin 10
+# Global-route parasitics price each guide with the layer RC, and read 2% pessimistic on the worst
+# paths against the extraction of R18, while the detailed route adds detours on a few crowded nets.
+# The two roughly cancel, so the stage repairs to zero.
+set grt_setup_margin 0
 # Hold after global routing came within 5 ps of the extracted hold, and the few ends that then miss
 # are left to the repair on the routed block, so hold gets no margin.
 set grt_hold_margin 0
@@ -59,7 +62,8 @@ set grt_hold_margin 0
 set grid_supply 0.63
 
 # engineering change
-# The routed block is timed on extracted parasitics, which sign-off matched within 1 ps, so its repair
-# needs no margin.
+# The routed block is timed on its own extraction in every scene. On R18 the flow and sign-off timed
+# the ds_ready path 0.8 ps apart and the worst setup path 2.0 ps apart (the flow lower), and hold at
+# FF 0.4 ps apart, so the repair needs no margin.
 set eco_setup_margin 0
 set eco_hold_margin 0
