@@ -12,8 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # Rails on M1 and M2, a fine M5/M6 mesh over logic and macros, and a coarse
 # M7/M8/M9 mesh. M8 and M9 carry power only, and the M9 straps are the block's
-# supply pins. With 100 mW of macros and about 90 mW of logic at 0.7 V, the static
-# drop is under 1% with every M9 strap fed, and about 2% from 16 um bumps 50 um apart.
+# supply pins. Every pair of straps starts with VSS.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -45,6 +44,22 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Replay buffer
+# The three replay files draw the most current per area in the block, and the core M7 pitch
+# puts one VDD strap over each of them and no VSS strap (the nearest lie 0.5 um west and 1.9 um
+# east of the file), so their ground current ran up to 6 um along the thin M6 straps. Sign-off
+# run S2 on layout R17 measured 3.03% on VSS and 2.18% on VDD there. They now get two M7 straps
+# per net of their own. The flow's own analysis at 0.63 V, which read 3.11% on VDD and 3.41% on VSS
+# for R17, reads 2.84% and 2.92% for R19. The kit's bar-cut via for 0.288 um M7 is left out, so
+# that V6 has the same square cuts at 0.078 um as the core grid.
+define_pdn_grid -name replay -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo 0
+add_pdn_stripe -grid replay -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid replay -layer M7 -width 0.288 -pitch 4.32 -offset 1.0 -snap_to_grid
+add_pdn_connect -grid replay -layers {M4 M5}
+add_pdn_connect -grid replay -layers {M5 M6}
+add_pdn_connect -grid replay -layers {M6 M7} -cut_pitch 0.078 -dont_use_vias {.*widePWR.*}
+add_pdn_connect -grid replay -layers {M7 M8}
 
 pdngen
 
