@@ -306,14 +306,17 @@ check-bad-inputs: $(ROUTE_BAD_INPUTS)
 # Sign-off
 # The block is built from its committed files to the stage that is handed off, the project's own
 # checks run on it, and the sign-off command judges it and records its figures in runs/signoff.csv.
-# Every part runs, and the target fails if any of them failed.
+# The sign-off run takes hours, so the own checks run beside it. Every part runs, and the target
+# fails if any of them failed.
 PLACED_CELL_LIMIT := 160000
 SIGNOFF_JOBS := 4
 .PHONY: signoff signoff-own-checks slvt-share
 signoff: $(BUILD)/$(HANDOFF_STAGE).gds $(BUILD)/$(HANDOFF_STAGE).def
 	status=0; \
+	signoff run signoff/vpt.toml --record -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory -k signoff-own-checks || status=1; \
-	signoff run signoff/vpt.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	wait $$run || status=1; \
+	cat $(LOGS)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory stage-margins || status=1; \
 	exit $$status
