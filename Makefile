@@ -99,6 +99,91 @@ $(HANDOFF)/vpt.gds: $(BUILD)/$(HANDOFF_STAGE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
+# Checks of the hand-off views
+# The abstract is held to the GDS, each timing view to the routed block at its corner, the netlist to
+# the RTL and the parasitics to the netlist. handoff-checks runs them all and fails if any failed.
+HANDOFF_CHECKS := build/checks/$(subst /,_,$(patsubst build/%,%,$(BUILD)))/handoff
+HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,vpt.gds $(HANDOFF_FILES) $(foreach corner,$(VIEW_CORNERS),vpt_$(corner).lib))
+PORT_TIMES := $(foreach view,flat model,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_CHECKS)/timing/$(view)_$(corner).csv))
+# A view loses up to 1 ps to its tables' two decimals and their interpolation over slew and load (R18).
+VIEW_TOLERANCE_PS := 2
+CHECK_PINS = $(PYTHON) scripts/handoff_pins.py --gds $(HANDOFF)/vpt.gds --die 246.942 154.440
+# parasitics check, with its log: LOG
+check_parasitics = $(LAYOUT) -log $(1) scripts/handoff_parasitics.tcl > /dev/null
+.PHONY: handoff-checks handoff-bad-inputs
+
+$(HANDOFF_CHECKS) $(HANDOFF_BAD):
+	mkdir -p $@
+
+# port times of the routed block and of each view, a session each
+$(HANDOFF_CHECKS)/timing/flat_%.csv: $(HANDOFF)/vpt.v $(HANDOFF)/vpt.spef constraints/func.sdc \
+  scripts/handoff_timing.tcl scripts/handoff_block.tcl
+	mkdir -p $(@D)
+	TIMING_CORNER=$* TIMING_VIEW=flat TIMING_OUT=$@ $(LAYOUT) -log $(basename $@).log scripts/handoff_timing.tcl \
+	  > /dev/null || { tail -n 20 $(basename $@).log; exit 1; }
+
+$(HANDOFF_CHECKS)/timing/model_%.csv: $(HANDOFF)/vpt_%.lib $(HANDOFF)/vpt.lef $(HANDOFF)/vpt.v constraints/func.sdc \
+  scripts/handoff_timing.tcl
+	mkdir -p $(@D)
+	TIMING_CORNER=$* TIMING_VIEW=model TIMING_OUT=$@ $(LAYOUT) -log $(basename $@).log scripts/handoff_timing.tcl \
+	  > /dev/null || { tail -n 20 $(basename $@).log; exit 1; }
+
+handoff-checks: $(HANDOFF_VIEWS) $(PORT_TIMES) $(NETLIST) | $(HANDOFF_CHECKS)
+	status=0; \
+	$(CHECK_PINS) --lef $(HANDOFF)/vpt.lef | tee $(HANDOFF_CHECKS)/pins.txt || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) scripts/handoff_timing.py --flat $(HANDOFF_CHECKS)/timing/flat_$$corner.csv \
+	    --model $(HANDOFF_CHECKS)/timing/model_$$corner.csv --corner $$corner --tolerance $(VIEW_TOLERANCE_PS) \
+	    --report $(HANDOFF_CHECKS)/timing_$$corner.txt || status=1; \
+	done; \
+	$(EQUIV) --netlist $(HANDOFF)/vpt.v --synthesized $(NETLIST) --rtl $(RTL) --macros $(MACRO_MODELS) \
+	  --vt $(FLOW_VT) --stages $(BUILD)/synth/stages --out $(HANDOFF_CHECKS)/equiv || status=1; \
+	$(call check_parasitics,$(HANDOFF_CHECKS)/parasitics.log) || status=1; \
+	grep -E '^(PASS|FAIL)' $(HANDOFF_CHECKS)/parasitics.log || true; \
+	exit $$status
+
+# Inputs that these checks must refuse: a pin two tracks off, a view with one setup arc 10 ps late, and
+# parasitics without one net. A netlist with one gate changed takes minutes to refuse, so that one is
+# left to the equivalence of the stage netlists.
+HANDOFF_BAD_INPUTS := $(addprefix $(HANDOFF_BAD)/,pin_moved.log arc_late.log net_removed.log)
+
+$(HANDOFF_BAD)/pin_moved.lef: $(HANDOFF)/vpt.lef | $(HANDOFF_BAD)
+	awk '!moved && $$1 == "RECT" { $$3 += 0.128; $$5 += 0.128; moved = 1 } { print }' $< > $@
+
+$(HANDOFF_BAD)/arc_late.lib: $(HANDOFF)/vpt_ss.lib | $(HANDOFF_BAD)
+	$(PYTHON) scripts/handoff_timing.py --write-shifted $< 'rq_valid[0]' $@
+
+$(HANDOFF_BAD)/net_removed.spef: $(HANDOFF)/vpt.spef | $(HANDOFF_BAD)
+	awk '/^\*D_NET/ { net++ } net == 1 && !done { if (/^\*END/) done = 1; next } { print }' $< > $@
+
+$(HANDOFF_BAD)/pin_moved.log: $(HANDOFF_BAD)/pin_moved.lef $(HANDOFF)/vpt.gds FORCE
+	if $(CHECK_PINS) --lef $< > $@.new; then echo "moved pin passed"; exit 1; fi
+	grep -q '^FAIL .* 1 without the same pin shape' $@.new || { echo "moved pin: no missing shape"; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_BAD)/arc_late.log: $(HANDOFF_BAD)/arc_late.lib $(HANDOFF_CHECKS)/timing/flat_ss.csv FORCE
+	TIMING_CORNER=ss TIMING_VIEW=model TIMING_LIBERTY=$< TIMING_OUT=$(HANDOFF_BAD)/timing/model_ss.csv \
+	  $(LAYOUT) -log $(HANDOFF_BAD)/timing_model_ss.log scripts/handoff_timing.tcl > /dev/null
+	if $(PYTHON) scripts/handoff_timing.py --flat $(HANDOFF_CHECKS)/timing/flat_ss.csv \
+	  --model $(HANDOFF_BAD)/timing/model_ss.csv --corner ss --tolerance $(VIEW_TOLERANCE_PS) > $@.new; \
+	  then echo "late setup arc passed"; exit 1; fi
+	grep -q '^  over the tolerance: .*rq_valid\[0\]' $@.new || { echo "late setup arc: rq_valid[0] not named"; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_BAD)/net_removed.log: $(HANDOFF_BAD)/net_removed.spef FORCE
+	if CHECK_SPEF=$< $(call check_parasitics,$@.new); then echo "removed net passed"; exit 1; fi
+	grep -q '^FAIL 1 unannotated nets with a load' $@.new || { echo "removed net: not named"; exit 1; }
+	mv $@.new $@
+
+handoff-bad-inputs: $(HANDOFF_BAD_INPUTS)
+
+# CI's flow ends at detailed routing, so the views, and with them these inputs, come only with a
+# finished block.
+ifneq ($(wildcard $(BUILD)/$(HANDOFF_STAGE).odb),)
+check-bad-inputs: handoff-bad-inputs
+endif
+
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 scan: $(BUILD)/3_scan.odb
