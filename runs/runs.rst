@@ -41,4 +41,5 @@ placed count (f) includes fill. Hold is at FF after the tree.
 S2 is the sign-off command's whole run on R17 (its hold is met at every corner). Records:
 ``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,
 ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06),
-``r07_placed_timing.rst`` (R07) and ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1).
+``r07_placed_timing.rst`` (R07), ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1) and
+``handoff_views.rst`` (the checks of the hand-off views on R18).

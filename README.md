@@ -44,7 +44,8 @@ scan-shift simulations, the equivalence of the routed netlist with the RTL, and 
 of the project's own checks fails on a bad input.
 
 Other targets: `make synth`, `make place` and the later stages to `make final` (the GDS), `make eco`,
-`make handoff`, `make model` (the Murphi models, outside CI), `make check-floorplan`, `make rc-correlation`,
+`make handoff`, `make handoff-checks` (each hand-off view against the layout, `runs/handoff_views.rst`),
+`make model` (the Murphi models, outside CI), `make check-floorplan`, `make rc-correlation`,
 `make stage-margins` and `make doc-tables` (the generated tables of the two documents above, see
 `doc/flow_data.rst`).
 
