@@ -75,17 +75,18 @@ port_budget $core $budget [concat scan_en scan_mode $core_chains]
 port_budget $fabric $budget {scan_in[16] scan_out[16]}
 
 # crossings
-# The bounds name the two clocks rather than their registers, which covers the same register paths
-# and keeps the timer from matching every path against lists of tens of thousands of pins.
-set core_clock [get_clocks core_clk]
-set fabric_clock [get_clocks fabric_clk]
+# The bounds name the registers of each clock rather than the clocks. Named by clock, they would
+# also take in the scan enable, which is timed against the core clock and reaches the fabric chain's
+# flops, and which must keep its own setup and hold checks there.
+set core_registers [all_registers -clock core_clk]
+set fabric_registers [all_registers -clock fabric_clk]
 
 # The functional crossings stay asynchronous in shift: no chain crosses between the clocks, so we keep
 # the functional bound of one core period on them and drop hold.
-set_max_delay $core_period -ignore_clock_latency -from $core_clock -to $fabric_clock
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $fabric_registers
 # Hold between the two tester clocks has no meaning for the crossings, see the bound above.
-set_false_path -hold -from $core_clock -to $fabric_clock
+set_false_path -hold -from $core_registers -to $fabric_registers
 # Fabric to core, bounded as above for the same reason.
-set_max_delay $core_period -ignore_clock_latency -from $fabric_clock -to $core_clock
+set_max_delay $core_period -ignore_clock_latency -from $fabric_registers -to $core_registers
 # Hold between the two tester clocks has no meaning for the crossings, see the bound above.
-set_false_path -hold -from $fabric_clock -to $core_clock
+set_false_path -hold -from $fabric_registers -to $core_registers

@@ -1,0 +1,95 @@
+R18, R19 and S3 to S5: closing the sign-off misses of S2
+=======================================================
+
+Sign-off run S2 on layout R17 left a setup miss of 3.0 ps at SS from ``ds_ready``, a static drop of
+3.03% on VSS, four groups that the timing audit never reached, and no record row. R18 and R19 took
+the flow from there. Figures are in ps at SS in ``func`` unless a column says otherwise. "timed" is
+the stage's own WNS, before its margin is taken off.
+
+======  ========  =======  ==========  ==========  ==========  ===========  =======  ==============
+run     commit    placed   clock tree  global rt.  routed      ECO (hold    overflow flow IR VDD /
+                  (timed)  (timed)     (timed)     (hold FF)   FF)                   VSS (0.63 V)
+======  ========  =======  ==========  ==========  ==========  ===========  =======  ==============
+R17     5662625   +33.6    +13.8       +10.8       -0.8 (-2.4) n/a          0        3.11% / 3.41%
+R18     ff5c97b   +50.6    +1.5        -4.5        +13.8 (0.0) +13.8 (+6.6) 1        2.80% / 3.26%
+R19     cf71725   +28.1    +9.1        +3.9        +4.1 (-2.2) +4.1 (+7.6)  16       2.84% / 2.92%
+======  ========  =======  ==========  ==========  ==========  ===========  =======  ==============
+
+Both routed with 0 router violations. R18's stage stamps match commit ff5c97b (it was started from
+the working copy that became c151564 to ff5c97b), and R19 is commit cf71725.
+
+Port timing in the flow
+-----------------------
+
+The ``ds_ready`` miss was a flow fault, not a path that cannot close. The port delays count from the
+mean clock arrival at the registers, which the constraints take from the parasitics at hand, but
+the stages read the constraints once, before the parasitics of global routing or extraction. The
+flow therefore timed ``ds_ready`` against another reference than sign-off, and neither the
+global-route repair nor the ECO saw the miss. The routed block's SPEF was also read without a
+scene, which left the fast corner on estimates (the -2.4 ps hold miss at FF that sign-off never
+saw). Every stage after the tree now reads both modes' constraints again whenever new parasitics
+come in, and the extraction is read into every scene.
+
+On R18 the flow and sign-off (S3) then agree::
+
+   endpoint                                      flow ECO stage   sign-off S3
+   u_dirty.u_scan.skid_mask[20] (from ds_ready)  +21.84           +22.6
+   u_pipe.u_l2_link.beat_halves[1] (worst)       +13.80           +15.8
+   hold, worst at FF                             +6.6             +6.2
+
+The ``ds_ready`` path is timed 0.8 ps apart and closes with 22.6 ps to spare, without an RTL change.
+
+Layer RC and the RC correlation
+-------------------------------
+
+The correlation now compares the extraction with the global-route stage's own estimates, which
+price each guide with the layer RC, since that is the RC used before routing. R18 was built with a
+least-squares fit of the layer RC to R17's routed nets (20 to 40% more capacitance per um than the
+kit's values). On R18's route that fit read the 2,000 worst paths 5.3% pessimistic with 38 paths over
+10%, and the kit's values 2.2% pessimistic with one path over 10%. The fit charges routed length,
+and the estimates charge guides, which are longer. ``make layer-rc`` now places the layer RC between
+the kit's values and the fit by trials of the estimates, and on R18 the best step was 0, so R19 uses
+the kit's values. R18's global-route stage, on the fit, read 18 ps below its own routed result.
+
+The one path over 10% on R18 (``u_check.matched`` to ``u_miss_table.vpage[253]``, 510 ps extracted,
+453 ps estimated) loses most of it on a single net: an ``AOI21x1`` output that the router laid at
+14.7 fF against 7.5 fF in its guide, which doubles that stage's slew to 188 ps. No layer RC follows
+a detour of that size.
+
+Static drop
+-----------
+
+S2's VSS drop sat on the middle replay file. The core M7 pitch of 10.8 um puts one VDD strap over
+each 8.4 um replay file and no VSS strap, so the files' ground current ran up to 6 um along the
+0.16 um M6 straps to the nearest VSS strap on M7. R19 gives the three files a macro grid of their
+own with two M7 straps a net over each (0.288 um at a 4.32 um pitch). The flow's drop at the files
+fell to about 14.5 mV, and the block's worst to 2.84% (VDD) and 2.92% (VSS) at 0.63 V, against 3.11%
+and 3.41% on R17. The straps cost M7 tracks over the replay column, and global routing overflowed
+on 16 gcell edges of one track each (8 on M7), which the detailed route cleared.
+
+The timing audit
+----------------
+
+The groups ``constrained``, ``clocks``, ``sdc`` and ``exceptions`` rest on a timing audit that
+searches the paths from or to each port alone, once before and once after the path exceptions. In
+S2 it had covered 1,221 of the 4,194 signal ports in its hour. Timed alone in a session of our own
+on S2's database, one such search took 2.4 s, about the same for a port with one load as for
+``ds_ready``, and 2.3 s for four ports at once, so the time goes into the search itself rather than
+into the ports' fan-out::
+
+   search from                       crossings bound by register lists   no crossing bounds
+   pt_in_data[96] (one load)         3.1 s                                2.4 s
+   ds_ready (75 registers)           3.2 s                                2.6 s
+   tw_ready                          5.0 s                                3.2 s
+
+The crossings are now bounded by their two clocks, which covers the same register paths without
+the lists. At 2.4 s a search, two passes over 4,194 ports take five to six hours a mode, so
+``patience`` is 6. S4 ran the four groups alone on R18, and S5 is the whole run of ``make signoff``
+on R19.
+
+Sign-off runs
+-------------
+
+S3 ran ``slack``, ``electrical`` and ``clocks`` on R18 and was stopped once its timing reports were
+written, because ``clocks`` waits on the audit. Its figures above come from those reports. S4 and S5
+are given in ``runs.rst``.
