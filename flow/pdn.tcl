@@ -12,8 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # Rails on M1 and M2, a fine M5/M6 mesh over logic and macros, and a coarse
 # M7/M8/M9 mesh. M8 and M9 carry power only, and the M9 straps are the block's
-# supply pins. With 100 mW of macros and about 90 mW of logic at 0.7 V, the static
-# drop is under 1% with every M9 strap fed, and about 2% from 16 um bumps 50 um apart.
+# supply pins. Every pair of straps starts with VSS. The worst static drop lies at
+# the register files. Sign-off run S2 measured 3.03% on VSS and 2.18% on VDD at
+# the replay buffer on layout R17, and sign-off's ir check of layout R18-ir, with
+# the replay straps below, 2.28% on VSS at the dirty banks and 1.91% on VDD at
+# the replay buffer.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -45,6 +48,22 @@ define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Replay buffer
+# The replay files draw the most current per area in the block. The core M7 pitch
+# puts a VDD strap over each of them but no VSS strap, as the nearest VSS straps
+# run just outside both edges, so their ground current had to cross the file on
+# the thin M6 straps. They get two M7 straps per net of their own, on the routing
+# tracks. The dirty files have the same pattern and are now the worst place. The
+# kit's bar-cut via for 0.288 um M7 is left out, so that V6 has the same square
+# cuts at 0.078 um as the core grid.
+define_pdn_grid -name replay -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo 0
+add_pdn_stripe -grid replay -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid replay -layer M7 -width 0.288 -pitch 4.32 -offset 1.0 -snap_to_grid
+add_pdn_connect -grid replay -layers {M4 M5}
+add_pdn_connect -grid replay -layers {M5 M6}
+add_pdn_connect -grid replay -layers {M6 M7} -cut_pitch 0.078 -dont_use_vias {.*widePWR.*}
+add_pdn_connect -grid replay -layers {M7 M8}
 
 pdngen
 
