@@ -9,8 +9,8 @@ review of the revised plan. The CR rows come from a review of the changes made
 during implementation (the moved reservations, the new split of S1 to S3, the
 third reset flop, the dirty unit's columns, and the committed copy with its
 wait states), held on the requirements and the changed plan alone. Every fix
-below is in the plan and the interface specification, and no requirement was
-eased. Rows marked open are still to be fixed.
+below is in the plan and the interface specification, no requirement was
+eased, and no row is open.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ eased. Rows marked open are still to be fixed.
        14 um or are tapped by our own script, and hold buffers are in the
        cell budget.
      - Early sign-off tap check on the placed design, the floorplan check,
-       and the hold-buffer count in ``runs/``
+       and the hold-buffer counts of runs R08 and R13
    * - DR-10
      - ``scan_en`` at 0 in ``func`` and 1 in ``shift`` by case analysis holds
        one value in every mode, which the sign-off SDC check rejects.
@@ -123,7 +123,8 @@ eased. Rows marked open are still to be fixed.
      - No change to the limit, which is a ceiling at twice the plan because
        synthesis settings alone move the count by half. CI fails instead when
        synthesis gives more than 110,000 cells.
-     - CI cell-count check, and the count of every synthesis in ``runs/``
+     - CI cell-count check, and the synthesized count of every run in the
+       run list
    * - DR-12
      - A staging write in the clock after ``COMMIT`` changes the set that the
        core is capturing.
@@ -138,7 +139,8 @@ eased. Rows marked open are still to be fixed.
        read and a write clock each, which makes 46.
      - minor
      - Corrected in the plan.
-     - Clock tree report in ``runs/``
+     - The clock table of the integration notes (46 SRAM clock pins in
+       layout R17)
    * - SR-1
      - Two pages share a bank word and both miss. The second fill overwrites
        the word, and a lookup that waited on the first page's entry takes the
@@ -198,7 +200,7 @@ eased. Rows marked open are still to be fixed.
      - minor
      - The plan now says the miss waits in S7 and S6 raises the stall a clock
        ahead, so no later lookup enters the held S7.
-     - Murphi pipeline model (S7 never overrun)
+     - Pipeline model (S7 never overrun)
    * - CR-2
      - A quad exactly 4,096 texels below its origin, with equal low 12 bits,
        needs the reverse borrow. With only the forward borrow it would get
@@ -207,7 +209,8 @@ eased. Rows marked open are still to be fixed.
      - None needed in the RTL, which forms both borrows on each axis. The
        plan now says so.
      - Bench run ``levels`` (distances 4,095, 4,096, 8,191, 8,192 and 2^22
-       on both sides of the origin, on each axis)
+       on each axis, on both sides of the origin where the position stays
+       inside the 24-bit range)
    * - CR-3
      - The plan still had the ready ports gated by the two synchronizer
        flops, while the interface specification has a third reset flop and a
@@ -235,7 +238,8 @@ eased. Rows marked open are still to be fixed.
      - The Links section let ``tw_valid`` fall without a transfer while the
        Output section said it never falls while a transfer waits.
      - minor
-     - The Links section now agrees: the pause comes only between transfers.
+     - The Links section now agrees, and the pause comes only between
+       transfers.
      - Link assertions of the bench on every run
    * - CR-7
      - A fabric reset during a long commit drain clears the committed copy
@@ -289,7 +293,7 @@ eased. Rows marked open are still to be fixed.
    * - CR-11
      - A ``COMMAND`` or ``SNAPSHOT`` written in the first fabric clocks of a
        core reset, before the fabric has seen it, completed with OKAY and was
-       then dropped: no scan followed, and the counters kept their old
+       then dropped. No scan followed, and the counters kept their old
        values.
      - serious
      - A command that the core had not acknowledged, and every snapshot,

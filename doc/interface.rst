@@ -11,8 +11,8 @@ block until the entry arrives. Every quad that leaves marks its 1 KiB tile
 dirty, and software reads the marks back with a dirty scan. A 1,024-bit color
 bus passes through the block untouched.
 
-L is the top parameter ``LANES``. It is planned at 8 and may be set from 4 to
-10. Every number below holds at any L unless it names L.
+L is the top parameter ``LANES``. It is 5 in the built block and may be set
+from 4 to 10. Every number below holds at any L unless it names L.
 
 Ports
 =====
@@ -792,7 +792,7 @@ high when the reset ends is acknowledged without being carried out or
 counted, so the handshake completes even if the fabric never saw the reset.
 
 With ``scan_mode`` = 1 the core reset is held off, so capture clocks never
-clear the core, and every flop is loaded through the scan chains.
+clear the core, and every scan flop is loaded through the chains.
 
 Fabric reset
 ------------
@@ -819,9 +819,9 @@ next snapshot.
 
 The core ignores the handshakes while the fabric is in reset, and the fabric
 ignores them while the core is in reset. A commit that the core has not yet
-captured when it sees the fabric reset is dropped: the core keeps its set and
-reopens its input. It sees the reset within three core clocks, well inside the
-four fabric clocks before the clear. A core that leaves reset while the
+captured when it sees the fabric reset is dropped, and the core keeps its set
+and reopens its input. It sees the reset within three core clocks, well inside
+the four fabric clocks before the clear. A core that leaves reset while the
 fabric is in reset waits for the fabric before its reload.
 
 Scan
@@ -829,13 +829,13 @@ Scan
 
 ``scan_mode`` is 0 and ``scan_en`` is 0 in functional use. In test,
 ``scan_mode`` is 1, both clock pins carry the 100 MHz shift clock, and
-``scan_en`` is 1 to shift and 0 to capture. Every flop is on one of the 17
-chains. Chains 0 to 15 are clocked by ``core_clk`` and chain 16 by
-``ahb_hclk``. The SRAMs are not scanned. A chain may invert its data, since
-the kit's scan flop has only an inverting output, and the stitching run
-records the length and polarity of every chain. ``scan_en`` also enables
-every clock gate. In the RTL, ``scan_out`` is tied to 0, and the chains exist
-in the placed netlist only.
+``scan_en`` is 1 to shift and 0 to capture. Every flop but those of the
+two-flop synchronizers is on one of the 17 chains. Chains 0 to 15 are clocked
+by ``core_clk`` and chain 16 by ``ahb_hclk``. The SRAMs are not scanned. A
+chain may invert its data, since the kit's scan flop has only an inverting
+output, and the stitching run records the length and polarity of every chain.
+``scan_en`` also enables every clock gate. In the RTL, ``scan_out`` is tied to
+0, and the chains exist in the placed netlist only.
 
 Where requests meet
 ===================

@@ -6,23 +6,24 @@ The design
 ==========
 
 ``vpt`` is the shadow-map virtual page table of one raster backend. The
-backend hands it up to eight depth quads a clock, each at a level-0 texel
-position in one of eight views. Every lane picks a clipmap level from the
-distance to its view's origin, forms a virtual page and looks the page up in
-one of eight direct-mapped page-entry banks. Hits leave on the south port with
-a tiled physical address. Misses fetch the page-table entry from L2 and park
-their quads in a replay buffer until it returns. Every quad that leaves marks
-its tile dirty, and a dirty scan streams the marks out at the end of a pass.
-A 1,024-bit color bus crosses the block in two clocks.
+backend hands it up to L depth quads a clock (L is five in the built block),
+each at a level-0 texel position in one of eight views. Every lane picks a
+clipmap level from the distance to its view's origin, forms a virtual page and
+looks the page up in one of eight direct-mapped page-entry banks. Hits leave
+on the south port with a tiled physical address. Misses fetch the page-table
+entry from L2 and park their quads in a replay buffer until it returns. Every
+quad that leaves marks its tile dirty, and a dirty scan streams the marks out
+at the end of a pass. A 1,024-bit color bus crosses the block in two clocks.
 
 The block runs at 1.4 GHz, because the backend writes 44.8 Gsamples/s and a
-clock of eight quads carries 32 samples. It is one flat level, ``vpt``. The
-lanes meet in the coalescer and the miss table every clock, so any split into
-lane partitions would put the tightest loop on a boundary. Because there is no
-level below it, flat timing across a hierarchy does not apply here, and sign-off
-times the whole block flat in every run. What the ports and
-registers do is given in the bazaar-vpt interface specification, and this plan
-says how the block is built and laid out.
+clock of eight quads carries 32 samples. Five lanes are what the cell budget
+allows (see Size), and they give 62.5% of that rate. It is one flat level,
+``vpt``. The lanes meet in the coalescer and the miss table every clock, so
+any split into lane partitions would put the tightest loop on a boundary.
+Because there is no level below it, flat timing across a hierarchy does not
+apply here, and sign-off times the whole block flat in every run. What the
+ports and registers do is given in the bazaar-vpt interface specification, and
+this plan says how the block is built and laid out.
 
 Lookup pipeline
 ===============
@@ -64,8 +65,8 @@ borrows out of the low 12 bits on each axis (``x - ox`` and ``ox - x``), and
 S2 subtracts the high bits in both directions, keeps the one without a borrow
 out, and encodes one 12-bit word. With both borrows, a quad exactly 4,096
 texels below its origin, whose low bits equal the origin's, gets the right
-level. We split S1 to S3 this way after placement showed that the origin
-select and a full 24-bit subtract in one stage could not meet 714 ps.
+level. We split S1 to S3 this way after placement (run R04) showed that the
+origin select and a full 24-bit subtract in one stage could not meet 714 ps.
 
 The crossbars carry page numbers only, L by 17 bits in and L by 14 bits out,
 and the quads' data stays in its own lane column.
@@ -146,14 +147,14 @@ crosses the die instead of all 512 read bits. The scan's beats leave through
 a two-entry output stage, which holds with muxes rather than clock gates,
 so ``ds_ready`` loads only that stage and meets no early gate clock.
 
-A scan first closes the input and waits until every accepted quad has left
-and no miss entry is live, then empties the merging buffers and walks the
-2,048 pages, one word of all sixteen banks at a time. A word takes five
-clocks (read, fetch, examine, pick, send) and two more for each bank with a
-non-zero mask, because the pick and the send take turns so that the send's
-decision never reaches the far column in the clock it is made. A mark can therefore never meet the scan's clear on a
-word, and the banks need no merged mark-and-clear write. An empty scan takes
-643 clocks.
+A scan first closes the input and waits until every accepted quad has left and
+no miss entry is live, then empties the merging buffers and walks the 2,048
+pages, one word of all sixteen banks at a time. A word takes five clocks
+(read, fetch, examine, pick, send) and two more for each bank with a non-zero
+mask, because the pick and the send take turns so that the send's decision
+never reaches the far column in the clock it is made. A mark can therefore
+never meet the scan's clear on a word, and the banks need no merged
+mark-and-clear write. An empty scan takes 643 clocks.
 
 Registers and crossings
 =======================
@@ -170,17 +171,18 @@ written but not committed do not reach the core.
 Commit, command and counter snapshot each cross as a four-phase request and
 acknowledge through two-flop synchronizers, and both ends are idle in reset.
 Each domain synchronizes the other's reset and ignores the handshakes while
-the other side is in reset, so a reset of one side never commits defaults.
-A ``COMMAND`` or ``SNAPSHOT`` written while the core is down completes at
-once and waits in the fabric until the core runs, and one that a core reset
-cut before the core took it waits there again. The core takes a command
-request only after it has seen the request low since its reset, so a stale
-request from before a short reset is acknowledged without being carried out.
-A commit in flight ends when the fabric sees the core reset, and the reload
-after the reset takes its set from the committed copy. A fabric reset clears the staging and committed copies
-only once the commit acknowledge is low and four fabric clocks have passed,
-which keeps a capture already under way from reading a mixture of old and
-default values. The AHB slave inserts wait states until that clear.
+the other side is in reset, so a reset of one side never commits defaults. A
+``COMMAND`` or ``SNAPSHOT`` written while the core is down completes at once
+and waits in the fabric until the core runs, and one that a core reset cut
+before the core took it waits there again. The core takes a command request
+only after it has seen the request low since its reset, so a stale request
+from before a short reset is acknowledged without being carried out. A commit
+in flight ends when the fabric sees the core reset, and the reload after the
+reset takes its set from the committed copy. A fabric reset clears the staging
+and committed copies only once the commit acknowledge is low and four fabric
+clocks have passed, which keeps a capture already under way from reading a
+mixture of old and default values. The AHB slave inserts wait states until
+that clear.
 
 The data buses that cross (the committed copy into the core, the counter
 snapshot into the fabric) are held still from before their request until
@@ -220,10 +222,11 @@ land between two edges and tear an SRAM or register write. ``rq_ready`` and
 ``l2_fill_ready`` are closed by a flop of their own, loaded from the
 synchronizer on the same edge as the reset flop, so they never wait for the
 reset tree. Both ports also stay low through the sweep and the reload, because
-their ready terms are held low there. ``scan_mode`` holds the core reset
-off in test, so the pin reaches only the synchronizer in every mode. ``ahb_hresetn`` is asserted and released synchronously to
-``ahb_hclk`` by the system, as AMBA asks, so the fabric uses it directly and
-it is timed as an AHB input. The pass-through has no reset.
+their ready terms are held low there. ``scan_mode`` holds the core reset off
+in test, so the pin reaches only the synchronizer in every mode.
+``ahb_hresetn`` is asserted and released synchronously to ``ahb_hclk`` by the
+system, as AMBA asks, so the fabric uses it directly and it is timed as an AHB
+input. The pass-through has no reset.
 
 Memories
 ========
@@ -286,16 +289,16 @@ Total                        80,000                      about 14,200
 ===========================  ========  ================  ==========
 
 The first synthesis replaced this estimate. At eight lanes it gave 93,133
-cells and 111,234 placed cells without taps, about 40% over the plan, because
-repair and port buffers add more than we assumed. Trial placements at four to
-seven lanes (runs R03 to R07) cost about 7,700 synthesized and 9,000 placed
-cells a lane, and five lanes come nearest 80,000 with 82,119 placed cells, so
-``LANE_COUNT`` in the package, and with it ``LANES``, is 5. The clock tree and
-the hold buffers then add about 14,000 cells (run R08), most of them hold
-buffers on scan inputs and port data. The locked limit is 160,000 cells,
-twice the plan, because synthesis settings alone move the count by half. One
-sign-off run fits about 110,000 cells on our machine, so CI fails when a
-synthesized netlist has more than that.
+cells and 111,234 placed cells without taps (run R02), about 40% over the
+plan, because repair and port buffers add more than we assumed. Trial
+placements at four to seven lanes (runs R03 to R07) cost about 7,700
+synthesized and 9,000 placed cells a lane, and five lanes come nearest 80,000
+with 82,119 placed cells, so ``LANE_COUNT`` in the package, and with it
+``LANES``, is 5. The clock tree and the hold buffers then add about 14,000
+cells (run R08), most of them hold buffers on scan inputs and port data. The
+locked limit is 160,000 cells, twice the plan, because synthesis settings
+alone move the count by half. One sign-off run fits about 110,000 cells on our
+machine, so CI fails when a synthesized netlist has more than that.
 
 Floorplan
 =========
@@ -309,10 +312,9 @@ starting utilization of 60% for cells and macros together:
    height = sqrt(41,690 / 1.6)        = 161.4 um  ->  598 rows of 0.27 um = 161.46 um
    width  = 1.6 x 161.46              = 258.3 um
 
-The floorplan stage recomputes the outline the same way from the cell area it
-measures after linking. At RTL freeze (run R13, five lanes) the synthesized
-cells cover 11,021.6 um2 by their footprints and the macros 10,814.5 um2,
-which gives the frozen outline:
+At RTL freeze (run R13, five lanes) the synthesized cells cover 11,021.6 um2
+by their footprints and the macros 10,814.5 um2, which gives the frozen
+outline:
 
 .. code-block:: text
 
@@ -321,7 +323,9 @@ which gives the frozen outline:
    die    = 246.942 x 154.440 um (2.16 um margin)  = 38,137.7 um2
 
 The core's aspect is 1.616, since its width and height are rounded to the
-grid step of 2.16 um that rows, sites and M4 tracks share.
+grid step of 2.16 um that rows, sites and M4 tracks share. The floorplan stage
+keeps this outline whatever a later netlist needs, and reports the cell area
+it measures and the utilization that results.
 
 .. code-block:: text
 
@@ -368,22 +372,23 @@ that the rules allow.
 Pins
 ====
 
-Pins on the north and south edges use the vertical layers M5 and M7, and pins
-on the east and west edges the horizontal layers M4 and M6. At every second
-track on both layers an edge takes about 18 pins per um.
+Pins on the north and south edges are on M5, one on every second track
+(0.096 um), so these edges take about ten pins per um. Pins on the east and
+west edges use the horizontal layers M4 (the pass-through) and M6. The table
+counts the pins at five lanes, and the spans are those of layout R17.
 
 =======  ==========================================  ======  ==============
 Edge     Groups                                      Pins    Span
 =======  ==========================================  ======  ==============
-North    ``rq_`` (184L + 1), ``core_clk``,           1,475   about 81 um,
+North    ``rq_`` (184L + 1), ``core_clk``,           923     about 89 um,
          ``core_rst_n``                                      centred
-South    ``tw_`` (169L + 1)                          1,353   about 74 um,
+South    ``tw_`` (169L + 1)                          846     about 87 um,
                                                              centred
 East     ``l2_`` (176), ``ds_`` (78), ``pt_out_``    1,279   full height
          (1,025)
 West     ``pt_in_`` (1,025), ``ahb_`` (88),          1,149   full height
          ``scan_`` (36)
-Total                                                5,256
+Total                                                4,197
 =======  ==========================================  ======  ==============
 
 Each lane's pins on the north and south edges are grouped over that lane's
@@ -399,9 +404,10 @@ and M9 carry power only, and the block's supply pins are its M9 straps, where
 the chip grid feeds it. The block is one level, so it has the whole drop limit
 of 3% of 0.7 V, 21 mV per rail, measured from those pins.
 
-The macros draw 8 x 3 mW + 19 x 4 mW = 100 mW at full clock. We take the cells
-as another 100 mW until the workload run gives real activity, so the block
-draws about 200 mW, or 286 mA at 0.7 V.
+The macros draw 8 x 3 mW + 19 x 4 mW = 100 mW at full clock. We took the cells
+as another 100 mW for the budget, so the block would draw about 200 mW, or
+286 mA at 0.7 V. The workload run of sign-off run S2 measured 330.9 mW, most
+of it in the macros, and the integration notes (Power) give its parts.
 
 ==================================  ===============
 Part of the grid                    Drop budget
@@ -414,30 +420,41 @@ Total                               21 mV
 
 The dirty columns draw the most per area (16 x 4 mW in two narrow strips), so
 the M5 and M6 straps over them are at least as dense as over the cluster.
+Every macro also gets M5 straps of its own at a 2.16 um pitch, because the
+core's 5.4 um pitch can leave an 8.36 um register file with one strap per net,
+or none that a via fits on.
+
+Each replay file draws the most current per macro area in the block. The core
+M7 pitch of 10.8 um put one VDD strap and no VSS strap over each file, so its
+ground current ran along the thin M6 straps, and sign-off run S2 on layout R17
+read 3.03% on VSS there. The three files therefore get two M7 straps per net
+of their own (0.288 um at a 4.32 um pitch). The flow's own analysis at 0.63 V
+reads 2.84% on VDD and 2.92% on VSS for layout R19 with these straps, against
+3.11% and 3.41% for R17.
 
 Clock tree
 ==========
 
 The core clock enters at the centre of the north edge and is built as a
-balanced tree to about 24,000 flops, 200 clock gates and 46 SRAM clock pins
-(one on each bank, two on each of the 19 register files). The SRAMs hang on
-the register tree. Port registers on all four edges must arrive within
-35.7 ps of their mean in ``func``, which is 5% of the 714 ps period, and the
-clock-pin slew must stay under 60 ps at the typical corner. The tree builder
-is given that skew bound, because otherwise it trades skew for timing. The
+balanced tree to the core registers (19,353 in layout R17), the clock gates
+and 46 SRAM clock pins (one on each bank, two on each of the 19 register
+files). The SRAMs hang on the register tree. Port registers on all four edges
+must arrive within 35.7 ps of their mean in ``func``, which is 5% of the
+714 ps period, and the clock-pin slew must stay under 60 ps at the typical
+corner. The tree builder is held to a skew of 20 ps, because otherwise it
+trades skew for timing and because routing adds to the skew of the tree. The
 fabric clock has a small tree of its own in the west strip.
 
 Scan
 ====
 
-Every flop becomes a scan flop, on 17 chains. Chains 0 to 15 run on the core
-clock and chain 16 on the fabric clock, and they are stitched by location
-after the first global placement. The kit's ``SDFH`` has only an inverting
-output, so chains invert, and no chain ends on a synchronizer's first stage.
-Clock gates are ``ICGx1`` cells with ``scan_en`` on their test enable, and
-``scan_en`` gets a buffer tree of its own. The SRAMs are not scanned. At about
-22,800 core flops a core chain holds about 1,430 flops, and chain 16 about
-1,200.
+Every flop but those of the two-flop synchronizers becomes a scan flop, on 17
+chains. Chains 0 to 15 run on the core clock and chain 16 on the fabric clock,
+and they are stitched by location after the first global placement. The kit's
+``SDFH`` has only an inverting output, so a chain of odd length inverts its
+data. Clock gates are ``ICGx1`` cells with ``scan_en`` on their test enable,
+and ``scan_en`` gets a buffer tree of its own. The SRAMs are not scanned. In
+layout R17 a core chain holds 1,208 or 1,209 flops and chain 16 holds 1,081.
 
 RTL freeze
 ==========
@@ -449,51 +466,60 @@ architecture also gets a row in the design review.
 Flow
 ====
 
-Every stage saves its result under ``build/vpt/``, and each stage after
-synthesis is a Tcl script of our own.
+Every stage saves its result under ``build/vpt/``. Synthesis runs the script
+in ``tools/``, and each stage after it is a Tcl script of our own.
 
 =======================  ======================  ===============================
 Stage                    Script                  Database
 =======================  ======================  ===============================
-Synthesis                                        ``synth/vpt.v``
+Synthesis                ``tools/synth.tcl``     ``synth/vpt.v``
 Floorplan                ``flow/floorplan.tcl``  ``1_floorplan.odb``
 Power grid               ``flow/pdn.tcl``        ``2_pdn.odb``
 Scan flop swap           ``flow/scan_swap.tcl``  ``3_scan.odb``
 Placement                ``flow/place.tcl``      ``4_place.odb``
-Clock tree                                       ``5_cts.odb``
-Global route                                     ``6_grt.odb``
-Detailed route                                   ``7_route.odb``
-Fill and finish                                  ``8_final.odb``, DEF, GDS
+Clock tree               ``flow/cts.tcl``        ``5_cts.odb``
+Global route             ``flow/grt.tcl``        ``6_grt.odb``
+Detailed route           ``flow/route.tcl``      ``7_route.odb``
+Fill and finish          ``flow/final.tcl``      ``8_final.odb``, DEF, GDS
+ECO                      ``flow/eco.tcl``        ``9_eco.odb``, DEF, GDS
 =======================  ======================  ===============================
 
 Placement does global placement, chain stitching by location, detailed
-placement and repair. ``flow/tech.tcl`` sets up the technology for every
-stage. It reads LEF and Liberty from the kit at build time, sets the layer
-RC, and reads the cell lists (don't-use, clock, hold, tie, filler and Vt
-groups), which are made from the kit at build time and only tighten it. LVT
-is unrestricted and SLVT is held to 35% of cells. Signals use M1 to M7. make
-reruns a stage only when its inputs' content changes.
+placement and repair. The ECO stage repairs the routed block on the final
+stage's extraction and routes the changed nets again, and its layout is the
+one that is handed off and signed off. ``flow/tech.tcl`` sets up the
+technology for every stage. It reads LEF and Liberty from the kit at build
+time, sets the layer RC, and reads the cell lists (don't-use, clock, hold,
+tie, filler and Vt groups), which are made from the kit at build time and only
+tighten it. LVT is unrestricted and SLVT is held to 35% of cells. Signals
+route on M2 to M7, since M1 holds the cells' pins and rails. make reruns a
+stage only when its inputs' content changes.
 
 Stage margins
 -------------
 
-Each stage before sign-off times with a margin so that its WNS stays within
-20 ps of the sign-off WNS. The figures will come from runs and are not known
-yet, so every row reads "to be measured" until the first full run to
-sign-off fills it in.
+Each stage before sign-off repairs setup to a margin, which is what its timing
+is expected to lose by sign-off, and its WNS less that margin must stay within
+20 ps of the sign-off WNS. We derived the margins from layout R18, which
+sign-off run S3 timed at +15.8 ps at SS, and hold gets no margin at any stage.
 
-==============  ================  ===============================================
-Stage           Margin            Reason
-==============  ================  ===============================================
-Placement       to be measured    Ideal clocks and estimated wires. The margin
-                                  covers the clock skew and insertion delay that
-                                  the tree will add and the detours of routing.
-Clock tree      to be measured    Propagated clocks on placement wires. The
-                                  margin covers routing detours and the coupling
-                                  that extraction will see.
-Global route    to be measured    Layer RC on global-route guides. The margin
-                                  covers detailed detours, vias and coupling.
-==============  ================  ===============================================
+==============  ======  =========================================================
+Stage           Margin  Reason
+==============  ======  =========================================================
+Placement       20 ps   Ideal clocks on Steiner wires, so the tree, the detours
+                        of routing and the hold buffers are still to come. R18
+                        placed at +50.6 ps and lost 35 ps by sign-off, and the
+                        later stages repair part of that.
+Clock tree      0 ps    R18 read 14 ps below sign-off after the tree, because
+                        global routing repairs again and the routed wires came
+                        out no slower than the estimates.
+Global route    0 ps    The layer RC on the guides read the worst paths of R18
+                        2% pessimistic, and the detours of detailed routing on
+                        a few crowded nets roughly cancel that.
+ECO             0 ps    The routed block is timed on its own extraction in every
+                        scene, and on R18 it agreed with sign-off within 2.0 ps
+                        for setup and 0.4 ps for hold at FF.
+==============  ======  =========================================================
 
 RC correlation
 --------------
@@ -525,7 +551,7 @@ Both models pass. They settled these rules, which the RTL follows:
   it read. The fill write uses the S5 slot in a frozen clock, and no lookup
   joins the entry after that edge.
 * A miss-table match wins over a hit in the bank word, and a lookup that
-  matched a filled entry takes the entry's translation (second review, case 1).
+  matched a filled entry takes the entry's translation (design review, SR-1).
 * A held lookup keeps its match and copies the translation once the entry is
   filled. An entry is freed on the edge after a clock in which it is filled
   and its count is zero, and a freed entry is reserved again one edge later at
