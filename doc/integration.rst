@@ -14,8 +14,8 @@ bazaar-vpt interface specification, and the reasons behind the layout in the pla
 File               Contents
 =================  ====================================================================
 ``vpt.gds``        Layout with the kit's cells merged in
-``vpt.lef``        Abstract. Every layer from M1 to M9 is blocked over the whole die
-                   around the pins, so the chip routes no wire over the block.
+``vpt.lef``        Abstract. Every layer from M1 to M9 is blocked over the whole die,
+                   over the pins too, so the chip routes no wire over the block.
 ``vpt.v``          Netlist without fill, decap and tap cells
 ``vpt.spef``       Parasitics of the handed-off layout, from the flow's extraction
 ``vpt_func.sdc``,  Constraints of each mode, with the port delays counted from the mean
@@ -26,8 +26,9 @@ File               Contents
 =================  ====================================================================
 
 Each generated table names the layout and sign-off run it comes from. At the time of writing that is
-layout R17 and sign-off run S2, and R17 is not signed off. It misses setup by 3.0 ps at SS from the
-input ``ds_ready``, and its VSS drop is 3.03%, both listed as open items.
+layout R20, the ECO stage that is handed off, and sign-off run S7, which passed every group it ran.
+R20 is not signed off, because the four groups of the timing audit have not finished on it and no
+whole sign-off run has ended.
 
 Outline
 =======
@@ -223,11 +224,11 @@ the workload's activity and reads higher (last column). Sign-off's figures are t
 .. include:: tables/power.rst
 
 The SRAM macros make most of the power, and their power is only what their views and the sign-off
-configuration state, so power and drop are estimates. At 330.9 mW and 0.7 V the block draws about
-470 mA (sign-off run S2).
+configuration state, so power and drop are estimates. At 330.1 mW and 0.7 V the block draws about
+470 mA (sign-off run S7).
 
-In sign-off run S2 the block used 73% of the 3% on VDD and all of it on VSS, where it was over by
-0.03 points at the middle part of the replay buffer. In a hierarchy the drops of the levels add,
+In sign-off run S7 the block used 64% of the 3% on VDD, at the middle part of the replay buffer,
+and 76% on VSS, at a dirty-mask bank of the east column. In a hierarchy the drops of the levels add,
 because the block's figure is measured from its M9 straps as if they were ideal. A chip that holds
 its cells to 3% must therefore either feed the M9 straps with almost no drop of its own, or give the
 block a smaller share, which then needs more metal in the block's grid.
@@ -235,7 +236,7 @@ block a smaller share, which then needs more metal in the block's grid.
 Scan
 ====
 
-Every flop of the block is a scan flop on one of 17 chains, stitched by location after the first
+Every flop of the block except the synchronizers' flops is a scan flop on one of 17 chains, stitched by location after the first
 global placement. The SRAMs are not scanned. Chains 0 to 15 run on ``core_clk`` and chain 16 on
 ``ahb_hclk``, and all their ports are on the west edge (see Pins). The kit's scan flop has only an
 inverting output, so a chain of odd length inverts its data.
@@ -264,9 +265,8 @@ Rate
 
 At five lanes and 1.4 GHz the block takes five quads a clock, so 5 x 4 x 1.4e9 = 28 Gsamples/s.
 The raster backend writes 44.8 Gsamples/s, which needs eight lanes. This block has five because of
-the size of a lane, measured at eight lanes in runs R01 and R02 (``runs/r01_r02_adder_cells.rst``)
-and at four to seven in runs R03 to R06 (``runs/r03_r06_lane_count.rst``). Each lane costs about
-7,700 synthesized and 9,000 placed cells, eight lanes placed 111,234 cells without taps, and five came
+the size of a lane, measured at eight lanes in runs R01 and R02 and at four to seven in runs R03 to
+R06 (see the run list). Each lane costs about 7,700 synthesized and 9,000 placed cells, eight lanes placed 111,234 cells without taps, and five came
 nearest the planned 80,000. One block at five lanes therefore gives 62.5% of the backend's rate.
 
 The lane count is the parameter that a derivative changes for rate. It is ``LANE_COUNT`` in

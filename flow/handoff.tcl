@@ -10,7 +10,7 @@ set shift_sdc constraints/shift.sdc
 source [file join [file dirname [info script]] modes.tcl]
 file mkdir $handoff_dir
 
-# Every layer that the block routes on is blocked over the whole die, with the pins cut out.
+# Every layer that the block routes on is blocked over the whole die, over the pins too.
 write_abstract_lef -bloat_occupied_layers $handoff_dir/vpt.lef
 
 # Fill, decap and taps have no function, so they are left out of the netlist.

@@ -1,7 +1,7 @@
 Outline at RTL freeze
 =====================
 
-The floorplan stage derives the outline from the synthesized netlist of the frozen RTL (commit
+The floorplan stage derived the outline from the synthesized netlist of the frozen RTL (commit
 ``1c19d1f``, five lanes): the cells' footprints from their LEF and the 27 macros, at 60% and 1.6 to 1
 with the long side east to west. Width and height are then rounded to the grid step of 2.16 um that
 rows, sites and M4 tracks share, and the die adds 2.16 um on each side for the grid. Lines from the

@@ -13,10 +13,13 @@ run     commit    placed   clock tree  global rt.  routed      ECO (hold    over
 R17     5662625   +33.6    +13.8       +10.8       -0.8 (-2.4) n/a          0        3.11% / 3.41%
 R18     ff5c97b   +50.6    +1.5        -4.5        +13.8 (0.0) +13.8 (+6.6) 1        2.80% / 3.26%
 R19     cf71725   +28.1    +9.1        +3.9        +4.1 (-2.2) +4.1 (+7.6)  16       2.84% / 2.92%
+R20     2852cc8   +28.1    +1.7        +10.1       +11.1       +12.4 (+2.3) 12       2.74% / 3.07%
+                                                   (-0.7)
 ======  ========  =======  ==========  ==========  ==========  ===========  =======  ==============
 
-Both routed with 0 router violations. R18's stage stamps match commit ff5c97b (it was started from
-the working copy that became c151564 to ff5c97b), and R19 is commit cf71725.
+Each routed with 0 router violations. R18's stage stamps match commit ff5c97b (it was started from
+the working copy that became c151564 to ff5c97b), R19 is commit cf71725, and R20 is commit 2852cc8,
+whose placement is R19's. CI's clean build of commit 45072d7 routed to a DEF identical to R20's.
 
 Port timing in the flow
 -----------------------
@@ -87,9 +90,56 @@ the lists. At 2.4 s a search, two passes over 4,194 ports take five to six hours
 ``patience`` is 6. S4 ran the four groups alone on R18, and S5 is the whole run of ``make signoff``
 on R19.
 
+The scan enable in shift
+------------------------
+
+With the crossings bounded by the two clocks, the shift mode's bound also took in ``scan_en``,
+which is timed against the core clock and reaches the fabric chain's flops. S3 read -5.1 ns of setup
+there (a 714 ps bound on a port with 5 ns of input delay), and the route check of R19 read -4.8 ns,
+after every stage of R19 had tried to repair it. The shift mode now bounds its crossings by the
+registers of each clock again, as before S2, while the functional mode, which holds ``scan_en`` at
+0, keeps the clocks. No core-clocked input reaches a fabric register in that mode (S4's timing
+reports list only ``scan_in[16]``, a fabric-clocked port). R20 reran the flow from the tree with the
+fixed constraints.
+
 Sign-off runs
 -------------
 
 S3 ran ``slack``, ``electrical`` and ``clocks`` on R18 and was stopped once its timing reports were
-written, because ``clocks`` waits on the audit. Its figures above come from those reports. S4 and S5
-are given in ``runs.rst``.
+written, because ``clocks`` waits on the audit. Its figures above come from those reports.
+
+S4 runs the four groups of the audit on R18. Its shift-mode audit was stopped once the scan enable
+fault above was known, and its functional audit had covered 2,811 ports of the first pass after
+88 minutes. S6 runs the same groups on R19 with the fixed constraints, in both modes. S5 was
+``make signoff`` on R19 from a clean clone, stopped within minutes for the same fault.
+
+S7 ran every group but the four of the audit on R20 with ``--record``, which wrote
+``runs/signoff.csv``. Its verdict and figures are in the table below.
+
+S7 ends ``SIGNOFF PARTIAL vpt (not signed off): 24 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record; not run: clocks, sdc, constrained, exceptions``::
+
+   setup, func      SS +11.4 ps   TT +96.1 ps   FF +141.2 ps   (l2_fill_valid into the L2 link's beat registers)
+   setup, shift     SS +474.9 ps  TT +552.1 ps  FF +593.1 ps
+   hold, both       SS +25.5 ps   TT +12.1 ps   FF +1.1 ps
+   ir               VDD 1.91% (13.4 mV, middle replay file), VSS 2.29% (16.0 mV, east dirty bank 9)
+   power            330.1 mW on the workload at TT, 276.8 mW of it in the macros
+
+The flow's ECO stage timed the same layout at +12.4 ps of setup and +2.3 ps of hold at FF, 1.0 and
+1.2 ps from sign-off. ``make stage-margins`` on R20 and S7 passes, with placement, the clock tree and
+global routing at -3.3, -9.7 and -1.3 ps from sign-off's WNS.
+
+On R20 the RC correlation reads a mean absolute error of 2.34% (mean +2.2%) with 3 of 2,000 paths
+over 10%, all pessimistic and all from input ports: ``rq_valid[4]`` into a clock-gate enable
+(99.2 ps extracted, 112.7 ps estimated) and ``tw_ready`` into two output-stage registers (+10.4% and
++10.9%). Along the first path both nets carry 15 to 20% more capacitance in their guides than in
+their routed wires (13.4 and 13.8 fF against 11.8 and 11.4 fF). The errors run from -4.8% to +13.5%,
+so no single layer RC brings every path within 10%, and the item stays open.
+
+``make handoff-checks`` on R20 passes the abstract, the netlist's equivalence and the parasitics,
+and fails the timing views at two high-fanout inputs, whose setup arcs are pessimistic by 7.6 ps
+(``ahb_hresetn``, SS) and 6.9, 9.2 and 2.7 ps (``tw_ready``, SS, TT, FF). Every other port is within
+0.7 ps.
+
+Not run: a whole sign-off run. The four groups of the audit have not finished on the final
+constraints. The hold list of the cell lists is still not given to the hold repair.

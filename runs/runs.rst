@@ -28,6 +28,12 @@ R15     det. route  5      +16.0 (g)  0.0       n/a       0         3,160  74,00
 R16     final       5      -14.2      -0.2      +1.2      0         2      74,006 / 201,926 (f)     n/a
 R17     final       5      -0.8       -0.0      -2.4      0         0      74,006 / 111,526         n/a
 S2      sign-off    5      -3.0       -0.0      met       n/a       0      73,721 / 111,526         n/a
+R18     ECO         5      +13.8      0.0       +6.6      1         0      74,006 / 114,608         n/a
+S3      sign-off    5      +15.8      0.0       +6.2      n/a       n/a    n/a                      n/a
+R18-ir  final       5      +6.7       0.0       +4.5      0         0      74,006 / 110,146         n/a
+R19     ECO         5      +4.1       0.0       +7.6      16        0      74,006 / 109,784         n/a
+R20     ECO         5      +12.4      0.0       +2.3      12        0      74,006 / 109,231         n/a
+S7      sign-off    5      +11.4      0.0       +1.1      n/a       0      73,721 / 101,806         n/a
 ======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
@@ -38,8 +44,18 @@ From R10 on, (g) marks slack at global route before the stage margin, where no c
 was possible; R16's slack is on the final stage's extraction with its two shorts allowed, and its
 placed count (f) includes fill. Hold is at FF after the tree.
 
-S2 is the sign-off command's whole run on R17 (its hold is met at every corner). Records:
+S2 is the sign-off command's whole run on R17 (its hold is met at every corner). From R18 on the
+flow's slack is on its own extraction at the ECO stage (the final stage for R18-ir), hold is at FF,
+the overflow is the global route's, and the placed count is the routed block's before fill and the
+ECO. S3 ran the slack, electrical and clock groups on R18 and was stopped once its timing reports
+were written. R18-ir is a trial of the replay grid on the earlier flow (commit 2335134), whose
+sign-off ir group read 2.28% on VSS and 1.91% on VDD. S4 runs the four groups of the timing audit on
+R18 and S6 on R19. S5 was ``make signoff`` on R19, stopped within minutes once the route check had
+shown the shift-mode fault of the scan enable that R20 fixes. S7 ran every group but the four of
+the timing audit on R20, with ``--record``, and its cell count is that of the netlist handed off.
+Records:
 ``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,
 ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06),
 ``r07_placed_timing.rst`` (R07), ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1) and
-``handoff_views.rst`` (the checks of the hand-off views on R18).
+``handoff_views.rst`` (the checks of the hand-off views on R18), ``r18_r19_closure.rst`` (R18 to
+R20 and S3 to S7) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).

@@ -1,0 +1,14 @@
+name,figure,value
+vpt,bench_hit_latency_cycles,10
+vpt,bench_hit_throughput_pct,100
+vpt,bench_hot_page_throughput_pct,91
+vpt,bench_max_hit_latency_cycles,10
+vpt,cell_area_um2,14969.9
+vpt,core_area_um2,36422.4
+vpt,die_area_um2,38137.7
+vpt,hold_slack_ns,0.00112
+vpt,period_ns,0.714
+vpt,power_mw,330.117
+vpt,setup_slack_ns,0.011448
+vpt,synth_cells,74164
+vpt,wire_length_um,1.16486e+06

@@ -7,12 +7,13 @@ banks, and sends the quad on with a tiled physical address. Misses fetch their p
 from L2 and wait in a 64-quad replay buffer, every quad that leaves marks its 1 KiB tile in a
 per-page dirty mask, and a dirty scan streams the masks out at the end of a pass. A 1,024-bit
 color write bus passes through in exactly two clocks. The block is built for ASAP7 at 1.4 GHz
-(SS, 0.63 V, 100 C) with 27 SRAM macros. It is routed and has been through a full sign-off run,
-which leaves one open item (a setup miss of 3 ps), so it is not signed off yet.
+(SS, 0.63 V, 100 C) with 27 SRAM macros. The routed block (R20) passes every sign-off group that
+has been run on it, but the four groups of the timing audit have not yet finished on the final
+constraints, and no whole sign-off run has ended, so it is not signed off yet.
 
 ![routed block](runs/vpt_routed.png)
 
-The routed block at five lanes (run R17). The page-entry banks stand in the centre with the replay
+The routed block at five lanes (run R20). The page-entry banks stand in the centre with the replay
 buffer east of them, and the dirty-mask banks stand in two columns against the side strips, with a
 band at mid-height where M2 and M4 cross them. Requests enter north and translated writes leave
 south. The placed block, with the macros easier to see, is in `runs/vpt_placed.png` (run R07).
@@ -56,42 +57,56 @@ Verilator, KLayout's Python module, rumur for `make model`, and the tools listed
 
 ## Targets and results
 
-Figures from sign-off run S2 on layout R17 (commit `5662625`, RTL of commit `1c19d1f`) unless a row
-says otherwise; run names refer to `runs/runs.rst`.
+Figures from sign-off run S7 on layout R20 (commit `2852cc8`, RTL of commit `1c19d1f`) unless a row
+says otherwise. S7 ran every group but the four of the timing audit. Run names refer to
+`runs/runs.rst`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| hit throughput | 100 quads per 100 lane-clocks | 100 | bench run workload, S2 |
-| hit latency | at most 10 clocks | 10 | bench runs, S2 |
-| streaming page after its fill | at least 80 | 91 | bench run hot_page, S2 |
-| RTL coverage | 90% of lines and branches | passes | S2 coverage |
-| mutants | sign-off's bars (26 of 30, 14 of 20 in control) | 28 of 30, 20 of 20 | CI, `runs/m02_mutants.rst` |
+| setup WNS, func, SS / TT / FF at 714 ps | 0 or better | +11.4 / +96.1 / +141.2 ps | S7 slack |
+| setup WNS, shift, SS / TT / FF at 10 ns | 0 or better | +474.9 / +552.1 / +593.1 ps | S7 slack |
+| hold WNS, both modes, SS / TT / FF | 0 or better | +25.5 / +12.1 / +1.1 ps | S7 slack |
+| electrical (slew, capacitance, fanout) | the kit's and the SDC's limits | pass | S7 electrical |
+| hit throughput | 100 quads per 100 lane-clocks | 100 | S7 bench |
+| hit latency | at most 10 clocks | 10 | S7 bench |
+| streaming page after its fill | at least 80 | 91 | S7 bench |
+| RTL coverage, mutants | sign-off's bars | 99.7% of lines, 99.2% of branches, 93% of mutants (100% in control) | S7 coverage and mutants |
 | lanes | 4 to 10, nearest 80,000 placed cells | 5 (82,119 placed cells without taps, R07) | R03 to R07 |
-| synthesized cells | at most 110,000 | 74,006 (73,721 as sign-off counts) | R17, S2 size |
-| placed WNS at SS, func, 714 ps | no worse than -36 ps at placement | +33.6 ps | R17 |
+| synthesized cells | at most 110,000 | 74,164 as sign-off counts | S7 size |
+| cells of the netlist handed off | at most 160,000 | 101,806 (27 macros, 20,448 flops) | `make slvt-share` on R20 |
+| SLVT share | at most 35% of cells | 0% (LVT only) | `make slvt-share` on R20 |
+| macros | 27, fixed, R0 or MY | 27 | S7 macros |
+| outline | 1.6:1, long side east-west, die at most 38,140 um2 | die 246.942 x 154.440 um (38,137.7 um2), core 242.622 x 150.120 um | `runs/outline.rst`, S7 goals |
 | utilization at floorplan | 60% | 60.0% | `runs/outline.rst` |
-| outline | 1.6:1, long side east-west | core 242.622 x 150.120 um (36,422.4 um2), die 246.942 x 154.440 um | `runs/outline.rst` |
-| SLVT share | at most 35% of cells | 0% (LVT only) | synthesis |
-| router DRC | 0 | 0 (router), routing and DRC groups of S2 | R17, S2 |
-| routed setup WNS, SS, func | 0 | -3.0 ps at 10 endpoints (open) | S2 slack |
-| routed hold | 0 | met at every corner in both modes | S2 slack |
-| static IR drop | 3% per rail | VDD passes, VSS 3.03% (open) | S2 ir |
-| LVS, equivalence, crossings, electrical | pass | pass | S2 |
-| RC correlation | mean within 3%, none over 10% | mean 1.40%, 6 of 2,000 paths over 10% (open) | `make rc-correlation` on R17 |
-| stage margins | each stage foretells sign-off | placement +36.6 ps, tree +16.8 ps, global route +33.8 ps off (open) | `make stage-margins` on R17 and S2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; slack and ir fail; four groups timed out; no record yet | S2 |
+| layers | signals to M7, supply pins on M9 | signals M2 to M7, supply M1, M2 and M5 to M9 | S7 routing |
+| router DRC, DRC, LVS | 0, pass, pass | 0, pass, pass | R20, S7 drc and lvs |
+| static IR drop | 3% per rail | VDD 1.91%, VSS 2.29% | S7 ir |
+| power on the workload (TT) | reported | 330.1 mW, of which 276.8 mW in the macros | S7 power |
+| RC correlation | mean within 3%, no path over 10% | mean 2.34%, 3 of 2,000 paths over 10% (worst +13.5%, open) | `make rc-correlation` on R20 |
+| stage margins | each stage within 20 ps of sign-off | placement -3.3, clock tree -9.7, global route -1.3 ps | `make stage-margins` on R20 and S7 |
+| timing audit (constrained, clocks, sdc, exceptions) | pass | not judged on the final constraints yet (open) | S4, S6 |
+| sign-off | SIGNOFF PASS in one whole run | not reached: S7 passes all it ran, the audit groups are open | S7 |
 
 ## Status
 
-The block is routed clean at full size (run R17) and has been through a whole sign-off run in both
-modes and at every corner (S2). Four of its groups (`constrained`, `clocks`, `sdc` and `exceptions`) were not
-judged, because the timing audit behind them had not finished within the stock hour; the
-configuration now triples the time-outs, and they stay open in `signoff/pending` until a run ends
-them, as does `record`, since `runs/signoff.csv` is written only by a run with `--record`. Two items
-fail and stay open with their figures: a setup miss of 3.0 ps at SS from `ds_ready` into the dirty scan's output registers, and a
-static drop of 3.03% on VSS at the replay buffer, which came with narrowing the M6 straps to free
-routing tracks across the dirty columns. The route check of CI lists the flow's own small slack
-misses of the same layout, and the RC correlation check lists six paths over 10%.
+Layout R20 is routed clean at full size, and sign-off run S7 passed every group it ran: slack in
+both modes at every corner, electrical, DRC, LVS, equivalence, crossings, drop, power, the bench,
+coverage and mutants among them. The setup miss of S2 at ``ds_ready`` came from the flow timing the
+ports against another clock reference than sign-off, and closes with the flow fixed (+22.6 ps on
+R18). The VSS drop of S2 fell to 2.29% with a grid of its own over the replay buffer.
+
+What stays open is in `signoff/pending`:
+
+- The groups `constrained`, `clocks`, `sdc` and `exceptions` rest on a timing audit that searches
+  the paths of each of the 4,194 ports alone. At about 2.4 s a search it needs five to six hours a
+  mode, and `signoff/vpt.toml` sets `patience = 6`. Runs S4 (R18) and S6 (R19) are judging them, and
+  no whole run has yet ended, so `runs/signoff.csv` holds the figures of S7's groups only.
+- The RC correlation has three of its 2,000 paths over 10%, all pessimistic and all from input
+  ports whose guides carry 15 to 20% more capacitance than their routed wires. Its mean is within
+  the target. Three attempts (placement estimates, a fitted layer RC and the kit's layer RC) are
+  recorded in `runs/r18_r19_closure.rst`.
+- The hand-off timing views are pessimistic by up to 9 ps at two high-fanout inputs (``tw_ready``
+  and ``ahb_hresetn``) against the block, beyond the 2 ps tolerance of `make handoff-checks`.
 
 The RTL is frozen at commit `1c19d1f` (see the plan's section on RTL freeze). A later RTL change
 needs a reason from a report, a review or a failing test, and a change to the architecture gets a
@@ -99,5 +114,9 @@ row in `doc/design_review.rst`, whose findings CR-1 to CR-13 are all answered. T
 freeze is recorded in `runs/outline.rst`.
 
 CI runs the bench, coverage and mutants, and the flow at full size through detailed routing with
-the route check and the equivalence of the routed netlist (14 steps in about 25 minutes on this
-machine).
+the route check and the equivalence of the routed netlist. A dry run of CI on a clean clone of
+commit 45072d7 passed its 14 steps in 1,629 s, and its routed DEF was identical to R20's.
+
+`make signoff` builds the block to the stage handed off, runs the project's own checks beside a
+whole sign-off run with `--record`, and then the stage margins. With the audit it takes six to
+seven hours.
