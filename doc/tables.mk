@@ -17,7 +17,7 @@ TABLE_CORNERS := ss tt ff
 DOC_TABLES := doc/tables
 TABLE_WORK := $(BUILD)/doc_tables
 TABLE_FILES := $(addprefix $(DOC_TABLES)/,cells.rst grid.rst pins.rst supply_pins.rst outline.rst macros.rst \
-  clocks.rst hold_buffers.rst scan.rst power.rst margins.rst rc_correlation.rst)
+  clocks.rst hold_buffers.rst scan.rst power.rst margins.rst rc_correlation.rst rc_paths.csv)
 .PHONY: doc-tables table-runs
 
 doc-tables: $(TABLE_FILES)
@@ -81,3 +81,7 @@ $(DOC_TABLES)/margins.rst: flow/settings.tcl $(TABLE_SIGNOFF_DIR)/report.json sc
 
 $(DOC_TABLES)/rc_correlation.rst: $(TABLE_RC) scripts/figure_tables.py FORCE
 	$(PYTHON) scripts/figure_tables.py --run $(TABLE_RUN) --out $@ rc $(TABLE_RC)
+
+# the per-path data behind the summary, as the correlation wrote it
+$(DOC_TABLES)/rc_paths.csv: $(dir $(TABLE_RC))paths.csv FORCE
+	cp $< $@

@@ -129,12 +129,14 @@ The flow's ECO stage timed the same layout at +12.4 ps of setup and +2.3 ps of h
 1.2 ps from sign-off. ``make stage-margins`` on R20 and S7 passes, with placement, the clock tree and
 global routing at -3.3, -9.7 and -1.3 ps from sign-off's WNS.
 
-On R20 the RC correlation reads a mean absolute error of 2.34% (mean +2.2%) with 3 of 2,000 paths
-over 10%, all pessimistic and all from input ports: ``rq_valid[4]`` into a clock-gate enable
-(99.2 ps extracted, 112.7 ps estimated) and ``tw_ready`` into two output-stage registers (+10.4% and
-+10.9%). Along the first path both nets carry 15 to 20% more capacitance in their guides than in
-their routed wires (13.4 and 13.8 fF against 11.8 and 11.4 fF). The errors run from -4.8% to +13.5%,
-so no single layer RC brings every path within 10%, and the item stays open.
+On R20 the RC correlation first read a mean absolute error of 2.34% with 3 of 2,000 paths over 10%.
+Its sessions, like the stages before R18, read the constraints before the parasitics, so the port
+delays counted from another clock reference and the port paths were ranked wrongly among the
+2,000. Read again after the parasitics, the correlation reads a mean absolute error of 2.10% (mean
++1.9%) with 1 path over 10%: ``rq_valid[4]`` into a clock-gate enable, 99.2 ps extracted and 112.7 ps
+estimated (+13.5%). Along that path both nets carry 15 to 20% more capacitance in their guides than
+in their routed wires (13.4 and 13.8 fF against 11.8 and 11.4 fF). The errors run from -4.8% to
++13.5%, so no single layer RC brings every path within 10%, and the item stays open.
 
 ``make handoff-checks`` on R20 passes the abstract, the netlist's equivalence and the parasitics,
 and fails the timing views at two high-fanout inputs, whose setup arcs are pessimistic by 7.6 ps

@@ -42,6 +42,8 @@ if {$::env(RC_PARASITICS) eq "extracted"} {
   write_spef $out_dir/routed.spef
   write_def $out_dir/routed.def
   read_spef -corner ss $out_dir/routed.spef
+  # The port delays count from the mean clock arrival, which moves with the parasitics.
+  read_sdc constraints/func.sdc
 
   set ends [find_timing_paths -path_delay max -corner ss -group_path_count $path_count -endpoint_path_count 1]
   set ends [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $ends]
@@ -63,6 +65,7 @@ if {$::env(RC_PARASITICS) eq "extracted"} {
 
 # the same pairs of pins on the global-route estimates
 estimate_parasitics -global_routing
+read_sdc constraints/func.sdc
 set input [open $out_dir/extracted.csv]
 gets $input
 set csv [open $out_dir/paths.csv w]

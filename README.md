@@ -82,7 +82,7 @@ says otherwise. S7 ran every group but the four of the timing audit. Run names r
 | router DRC, DRC, LVS | 0, pass, pass | 0, pass, pass | R20, S7 drc and lvs |
 | static IR drop | 3% per rail | VDD 1.91%, VSS 2.29% | S7 ir |
 | power on the workload (TT) | reported | 330.1 mW, of which 276.8 mW in the macros | S7 power |
-| RC correlation | mean within 3%, no path over 10% | mean 2.34%, 3 of 2,000 paths over 10% (worst +13.5%, open) | `make rc-correlation` on R20 |
+| RC correlation | mean within 3%, no path over 10% | mean 2.10%, 1 of 2,000 paths over 10% (+13.5%, open) | `make rc-correlation` on R20 |
 | stage margins | each stage within 20 ps of sign-off | placement -3.3, clock tree -9.7, global route -1.3 ps | `make stage-margins` on R20 and S7 |
 | timing audit (constrained, clocks, sdc, exceptions) | pass | not judged on the final constraints yet (open) | S4, S6 |
 | sign-off | SIGNOFF PASS in one whole run | not reached: S7 passes all it ran, the audit groups are open | S7 |
@@ -101,9 +101,9 @@ What stays open is in `signoff/pending`:
   the paths of each of the 4,194 ports alone. At about 2.4 s a search it needs five to six hours a
   mode, and `signoff/vpt.toml` sets `patience = 6`. Runs S4 (R18) and S6 (R19) are judging them, and
   no whole run has yet ended, so `runs/signoff.csv` holds the figures of S7's groups only.
-- The RC correlation has three of its 2,000 paths over 10%, all pessimistic and all from input
-  ports whose guides carry 15 to 20% more capacitance than their routed wires. Its mean is within
-  the target. Three attempts (placement estimates, a fitted layer RC and the kit's layer RC) are
+- The RC correlation has one of its 2,000 paths over 10% (+13.5%, pessimistic), from an input port
+  through two nets whose guides carry 15 to 20% more capacitance than their routed wires. Its mean
+  is within the target. Three attempts (placement estimates, a fitted layer RC and the kit's layer RC) are
   recorded in `runs/r18_r19_closure.rst`.
 - The hand-off timing views are pessimistic by up to 9 ps at two high-fanout inputs (``tw_ready``
   and ``ahb_hresetn``) against the block, beyond the 2 ps tolerance of `make handoff-checks`.
