@@ -1,4 +1,4 @@
-# Landing checks of the last routed stage
+# Route check of the last routed stage
 
 proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function and coverage, the flow through detailed routing, and the project's own checks
+# CI checks of function, coverage, the flow through detailed routing and the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
