@@ -91,7 +91,7 @@ says otherwise. S7 ran every group but the four of the timing audit. Run names r
 
 Layout R20 is routed clean at full size, and sign-off run S7 passed every group it ran: slack in
 both modes at every corner, electrical, DRC, LVS, equivalence, crossings, drop, power, the bench,
-coverage and mutants among them. The setup miss of S2 at ``ds_ready`` came from the flow timing the
+coverage and mutants among them. The setup miss of S2 at `ds_ready` came from the flow timing the
 ports against another clock reference than sign-off, and closes with the flow fixed (+22.6 ps on
 R18). The VSS drop of S2 fell to 2.29% with a grid of its own over the replay buffer.
 
@@ -99,14 +99,15 @@ What stays open is in `signoff/pending`:
 
 - The groups `constrained`, `clocks`, `sdc` and `exceptions` rest on a timing audit that searches
   the paths of each of the 4,194 ports alone. At about 2.4 s a search it needs five to six hours a
-  mode, and `signoff/vpt.toml` sets `patience = 6`. Runs S4 (R18) and S6 (R19) are judging them, and
-  no whole run has yet ended, so `runs/signoff.csv` holds the figures of S7's groups only.
+  mode, and `signoff/vpt.toml` sets `patience = 6`. Runs S4 (R18, functional mode) and S6 (R19)
+  had not finished when this state was recorded, and no whole run has ended, so
+  `runs/signoff.csv` holds the figures of S7's groups only.
 - The RC correlation has one of its 2,000 paths over 10% (+13.5%, pessimistic), from an input port
   through two nets whose guides carry 15 to 20% more capacitance than their routed wires. Its mean
   is within the target. Three attempts (placement estimates, a fitted layer RC and the kit's layer RC) are
   recorded in `runs/r18_r19_closure.rst`.
-- The hand-off timing views are pessimistic by up to 9 ps at two high-fanout inputs (``tw_ready``
-  and ``ahb_hresetn``) against the block, beyond the 2 ps tolerance of `make handoff-checks`.
+- The hand-off timing views are pessimistic by up to 9 ps at two high-fanout inputs (`tw_ready`
+  and `ahb_hresetn`) against the block, beyond the 2 ps tolerance of `make handoff-checks`.
 
 The RTL is frozen at commit `1c19d1f` (see the plan's section on RTL freeze). A later RTL change
 needs a reason from a report, a review or a failing test, and a change to the architecture gets a
