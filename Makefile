@@ -223,6 +223,10 @@ check-bad-inputs: $(NETLIST) $(BUILD)/4_place.odb
 	if $(EQUIV) --netlist $(CHECKS)/bad/gate.v --synthesized $(NETLIST) --rtl $(RTL) --macros $(MACRO_MODELS) \
 	  --vt $(FLOW_VT) --out $(CHECKS)/bad/equiv; then echo "changed gate passed"; exit 1; fi
 	if $(PYTHON) scripts/rc_correlation.py $(CHECKS)/bad/rc_paths.csv; then echo "path off by 12% passed"; exit 1; fi
+	if CHECK_MODE=func CHECK_FAULT=no_port_delay CHECK_OUT=$(CHECKS)/bad/constraints CHECK_DB_STAGE=$(CHECK_STAGE) \
+	  $(LAYOUT) -log $(CHECKS)/bad/constraints.log scripts/check_constraints.tcl > /dev/null; \
+	  then echo "dirty scan ports without delays passed"; exit 1; fi
+	grep -q 'new: ds_ready' $(CHECKS)/bad/constraints.log
 	if $(PYTHON) scripts/stage_margins.py --reports $(CHECKS)/bad/reports --signoff $(CHECKS)/bad/none.json \
 	  --signoff-config signoff/vpt.toml --settings $(CHECKS)/bad/settings.tcl; \
 	  then echo "global route 35 ps off passed"; exit 1; fi
@@ -408,7 +412,25 @@ signoff: $(BUILD)/$(HANDOFF_STAGE).gds $(BUILD)/$(HANDOFF_STAGE).def
 
 $(BUILD)/$(HANDOFF_STAGE).def: $(BUILD)/$(HANDOFF_STAGE).odb ;
 
-signoff-own-checks: scan-shift four-state rc-correlation slvt-share check-floorplan
+signoff-own-checks: scan-shift four-state rc-correlation slvt-share check-floorplan check-constraints signoff-early-final
+
+# Stand-ins for the sign-off timing audit, which cannot end on this block (signoff/pending): the
+# constraint coverage of each mode on the handed-off database, and the early sign-off run on it, whose
+# audit takes the bits of each bus together.
+.PHONY: check-constraints signoff-early-final
+check-constraints: $(BUILD)/$(HANDOFF_STAGE).odb
+	status=0; \
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_OUT=$(CHECKS)/constraints $(LAYOUT) -log $(CHECKS)/constraints_$$mode.log \
+	    scripts/check_constraints.tcl > /dev/null || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/constraints_$$mode.log; \
+	done; \
+	exit $$status
+
+signoff-early-final: $(BUILD)/$(HANDOFF_STAGE).def
+	signoff run signoff/vpt.toml --early $< -j 2 > $(LOGS)/signoff_early_final.log 2>&1; \
+	cat $(LOGS)/signoff_early_final.log; \
+	grep -q '^SIGNOFF PARTIAL' $(LOGS)/signoff_early_final.log
 
 # Vt share on the netlist that is handed off
 slvt-share: $(CHECK_NETLIST)
