@@ -212,6 +212,12 @@ FF took hold buffers inside the block, counted here by the pin that each chain o
 A neighbour that guarantees more than 0 would let a later layout save port-data buffers, once the
 minimum delay in ``constraints/func.sdc`` says so.
 
+The block's own hold slack is small at the fast corner: +1.1 ps in sign-off run S7, on paths inside
+the block. The layout keeps no hold margin for a chip-level analysis that times the block flat
+with its neighbours, where clock arrivals and parasitics at the block's edge can differ from the
+block's own. Such an analysis should check hold inside the block again, and a chip that needs a
+margin there would need the block's ECO stage run with that margin at FF.
+
 Power
 =====
 
