@@ -1,13 +1,14 @@
 # Constraint coverage of one mode on the handed-off database, at the slow corner
 #
-# It stands in for the sign-off timing audit where that cannot end (see signoff/pending): every
+# It gives within a minute a part of what the sign-off timing audit judges in hours: every
 # endpoint has a required time, every register a clock and no more than one per mode, every input a
 # delay, no combinational loop is cut, every generated clock has a source, and the clocks have the
 # periods and uncertainties that the specification gives the mode. It does not trace single ports or
 # say whether each exception matches a path; the grouped audit of the early sign-off run does that.
 #
-# CHECK_MODE is func or shift, CHECK_DB_STAGE another stage than the one handed off, CHECK_OUT a folder for what it writes. CHECK_FAULT=no_port_delay reads
-# the constraints without the dirty scan's port delays, to see the check fail.
+# CHECK_MODE is func or shift, CHECK_DB_STAGE another stage than the one handed off, and CHECK_OUT a
+# folder for what it writes. CHECK_FAULT=no_port_delay reads the constraints without the dirty scan's
+# port delays, to see the check fail.
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/vpt"}]
 set stage [expr {[info exists ::env(CHECK_DB_STAGE)] ? $::env(CHECK_DB_STAGE) : $::env(HANDOFF_STAGE)}]
 set mode $::env(CHECK_MODE)

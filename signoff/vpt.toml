@@ -1,12 +1,10 @@
 include = "signoff/vpt.limits.toml"
 design = "design.json"
 # The timing audit behind the groups constrained, clocks, sdc and exceptions searches the paths of
-# each of the 4,194 ports alone, before and after the exceptions, in one thread. On the routed block
-# one search took about 1.9 s in the functional mode and 3.5 s in the shift mode (run S4), so the
-# audit needs about 4.5 hours in the functional mode and 8 in the shift mode, and a whole run would
-# take over eight hours. patience = 1.5 gives every tool half as much time again as its own time-out;
-# the audit then stops after 90 minutes, and its four groups stay on the pending list (tool:).
-patience = 1.5
+# each of the 4,194 ports alone, before and after the exceptions, in one thread. In the whole run S8
+# a search before the exceptions took about 1.2 s in either mode, so the audit needs three to four
+# hours a mode, beside the rest of the run. patience = 6 gives every tool six times its time-out.
+patience = 6
 
 [files]
 synth = "build/vpt/synth/vpt.v"
