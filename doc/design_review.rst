@@ -28,7 +28,7 @@ eased, and no row is open.
      - serious
      - The position inside a page is in texels of the level (u, v), for both
        the address and the region.
-     - Bench run ``levels``, with the scoreboard's address and mask check
+     - Testbench run ``levels``, with the scoreboard's address and mask check
    * - DR-02
      - Two banks miss in one clock and only one allocates. The late stall lets
        the other reach S8 with no entry, no request and no list. A full table
@@ -37,7 +37,7 @@ eased, and no row is open.
      - Each bank keeps one reserved free entry and allocates at most one a
        clock. A bank without a reservation holds possible misses out of S7,
        and S7 can hold its own lookup.
-     - Pipeline model (two banks missing in one clock, full table). Bench
+     - Pipeline model (two banks missing in one clock, full table). Testbench
        runs ``miss_order`` and ``table_full``
    * - DR-03
      - A lookup of a page, held behind a late stall, misses the entry that
@@ -47,7 +47,7 @@ eased, and no row is open.
      - The miss check is per bank. S7 compares with the entry its bank
        allocated in the previous clock and repeats the compare every clock it
        is held.
-     - Pipeline model (stall held for many clocks). Bench run
+     - Pipeline model (stall held for many clocks). Testbench run
        ``backpressure``, with an assertion of one live entry per page
    * - DR-04
      - An entry is freed while one of its quads is still in S8, and its reuse
@@ -56,7 +56,7 @@ eased, and no row is open.
      - serious
      - Each entry counts its quads until they leave or are dropped, and is
        freed only at zero after the fill.
-     - Pipeline model. Bench runs ``backpressure`` and ``random`` (per-page
+     - Pipeline model. Testbench runs ``backpressure`` and ``random`` (per-page
        order and addresses)
    * - DR-05
      - A page that every lane keeps streaming stays on the replay path at one
@@ -65,7 +65,7 @@ eased, and no row is open.
      - serious
      - No quad joins an entry after its fill. Later lookups wait in S7 until
        the entry has drained, at most 64 quads, and then hit.
-     - Bench run ``hot_page``, figure ``hot_page_throughput_pct`` of at
+     - Testbench run ``hot_page``, figure ``hot_page_throughput_pct`` of at
        least 80
    * - DR-06
      - Eight pages of one transfer with physical pages all 3 mod 16 send
@@ -75,7 +75,7 @@ eased, and no row is open.
      - Marks pass a merging buffer of 2L pages for each half of the dirty
        banks, marks to one page are ORed, each bank writes once a clock and
        the buffer holds the output when it is nearly full.
-     - Bench run ``dirty``, with scans checked against the reference masks
+     - Testbench run ``dirty``, with scans checked against the reference masks
    * - DR-07
      - With toggle crossings, a fabric reset looks like a commit and the core
        captures the default bases. A core reset after an even number of
@@ -85,7 +85,7 @@ eased, and no row is open.
      - Four-phase handshakes, idle in reset at both ends. Each side
        synchronizes the other's reset and ignores the handshakes during it,
        and the core requests its own reload.
-     - Bench runs ``fabric_reset`` and ``core_reset``
+     - Testbench runs ``fabric_reset`` and ``core_reset``
    * - DR-08
      - A core reset drops color writes in flight, since ``pt_in`` has no
        ready. Ready flops with a synchronous reset still show 1 on the edge
@@ -96,7 +96,7 @@ eased, and no row is open.
      - The pass-through has no reset. The synchronized core reset gates
        ``rq_ready`` and ``l2_fill_ready`` directly. ``ahb_hresetn`` is
        released synchronously by the system and used as it is.
-     - Bench runs ``core_reset`` and ``fabric_reset``
+     - Testbench runs ``core_reset`` and ``fabric_reset``
    * - DR-09
      - Slicing the macros left 9.28 um bank channels and 4.64 um dirty
        channels. The stock tap step places no taps below 14 um, and the
@@ -132,7 +132,7 @@ eased, and no row is open.
      - The first fix made staging writes wait during a commit. SR-4 replaces
        it, since the core now captures a committed copy that stays still, so
        staging writes no longer wait.
-     - Bench run ``commands``, in which a staging write right after
+     - Testbench run ``commands``, in which a staging write right after
        ``COMMIT`` must not reach the core
    * - DR-13
      - The plan counted 27 SRAM clock pins, but the 19 register files have a
@@ -149,7 +149,7 @@ eased, and no row is open.
      - The miss entry keeps its fill's physical page and residency. Replayed
        quads and waiting lookups take them from the entry, which is freed
        only after the last of them.
-     - Pipeline model. Bench run ``miss_order`` with the shared-word pair of
+     - Pipeline model. Testbench run ``miss_order`` with the shared-word pair of
        the interface specification, Example
    * - SR-2
      - The reset synchronizer asserted at once, so the reset reached flops
@@ -159,7 +159,7 @@ eased, and no row is open.
      - Both edges of ``core_rst_n`` are synchronized by two plain flops, and
        their output is an ordinary synchronous reset, bypassed in
        ``scan_mode``.
-     - Bench run ``core_reset`` (reset pin changed at several phases in
+     - Testbench run ``core_reset`` (reset pin changed at several phases in
        mid-traffic), and the sign-off crossing check
    * - SR-3
      - A dirty scan started while quads were still inside could miss the
@@ -169,14 +169,14 @@ eased, and no row is open.
      - A quad posts its mark when it leaves. The scan closes the input,
        waits until every quad has left and no miss is live, and empties the
        merging buffers before it walks.
-     - Bench run ``dirty`` (scan requested during traffic)
+     - Testbench run ``dirty`` (scan requested during traffic)
    * - SR-4
      - After a core reset the core reloaded the staging copy and took values
        that software had written but not committed.
      - serious
      - The fabric makes a committed copy at each ``COMMIT`` and the core
        reloads only that copy.
-     - Bench runs ``core_reset`` (uncommitted staging writes before the
+     - Testbench runs ``core_reset`` (uncommitted staging writes before the
        reset) and ``commands``
    * - SR-5
      - A fabric reset during a commit cleared the staging copy while the core
@@ -186,14 +186,14 @@ eased, and no row is open.
      - The staging and committed copies clear only after the commit
        acknowledge is low and four fabric clocks have passed, and AHB
        transfers wait until then.
-     - Bench run ``fabric_reset`` (reset during a commit)
+     - Testbench run ``fabric_reset`` (reset during a commit)
    * - SR-6
      - A negative bias could map two positions at different distances onto
        one page.
      - serious
      - The bias is unsigned, 0 to 15, so the level sum only grows and the
        clamp at 15 is the only one.
-     - Bench run ``levels`` (every bias)
+     - Testbench run ``levels`` (every bias)
    * - CR-1
      - The plan said a bank without a reservation keeps a possible miss out of
        S7, but with the late stall the miss does enter S7 and waits there.
@@ -208,7 +208,7 @@ eased, and no row is open.
      - serious
      - None needed in the RTL, which forms both borrows on each axis. The
        plan now says so.
-     - Bench run ``levels`` (distances 4,095, 4,096, 8,191, 8,192 and 2^22
+     - Testbench run ``levels`` (distances 4,095, 4,096, 8,191, 8,192 and 2^22
        on each axis, on both sides of the origin where the position stays
        inside the 24-bit range)
    * - CR-3
@@ -217,7 +217,7 @@ eased, and no row is open.
        ready flop of their own.
      - minor
      - The plan's reset paragraph now matches the interface specification.
-     - Bench run ``core_reset`` (ready low in every reset clock)
+     - Testbench run ``core_reset`` (ready low in every reset clock)
    * - CR-4
      - Two new pages every clock in one dirty column fill its buffer, since a
        column writes one word a clock, and the output then runs at half rate
@@ -226,21 +226,21 @@ eased, and no row is open.
      - The rate row now promises full rate only for pages that repeat, as
        rasterized traffic does. Writing two words a clock per column would
        cost a second port per column and was not taken.
-     - Bench run ``workload`` (rasterized pages at full rate)
+     - Testbench run ``workload`` (rasterized pages at full rate)
    * - CR-5
      - The plan did not say where the 16 masks of a scanned word wait while
        ``ds_ready`` is low, so marks looked lost.
      - minor
      - None needed in the RTL, which holds the word's masks and advances the
        walk only when they have left. The plan describes the output stage.
-     - Bench run ``dirty`` (scans with ``ds_ready`` low for long stretches)
+     - Testbench run ``dirty`` (scans with ``ds_ready`` low for long stretches)
    * - CR-6
      - The Links section let ``tw_valid`` fall without a transfer while the
        Output section said it never falls while a transfer waits.
      - minor
      - The Links section now agrees, and the pause comes only between
        transfers.
-     - Link assertions of the bench on every run
+     - Link assertions of the testbench on every run
    * - CR-7
      - A fabric reset during a long commit drain clears the committed copy
        before the core captures it, so the core could take the defaults.
@@ -248,7 +248,7 @@ eased, and no row is open.
      - None needed in the RTL, which drops an uncaptured commit as soon as it
        sees the fabric reset, well before the clear. The interface
        specification now says so.
-     - Bench run ``fabric_reset`` (reset during a commit, and during a
+     - Testbench run ``fabric_reset`` (reset during a commit, and during a
        commit whose drain is held by an outstanding fill, after which every
        quad must leave with the old set)
    * - CR-8
@@ -259,10 +259,10 @@ eased, and no row is open.
        set until the core runs, and is then carried out. A later write
        replaces a waiting command. Writes wait only behind a request already
        sent, which a core reset ends, as it ends a ``COMMIT`` in flight.
-     - Bench run ``core_reset`` (writes during a reset of 400 clocks without
+     - Testbench run ``core_reset`` (writes during a reset of 400 clocks without
        wait states, a scan written during the init sweep carried out, two
        scans during a reset giving one, a commit held by an outstanding fill
-       ended by a reset). Bench run ``commands`` (a command behind one in
+       ended by a reset). Testbench run ``commands`` (a command behind one in
        flight waits)
    * - CR-9
      - After a core reset of a few clocks, the core can take a command
@@ -274,7 +274,7 @@ eased, and no row is open.
        its reset. A request still high after the reset is acknowledged
        without being carried out or counted, so the handshake ends even if
        the fabric never saw the reset.
-     - Bench run ``core_reset`` (six resets of three clocks around a
+     - Testbench run ``core_reset`` (six resets of three clocks around a
        ``COMMAND`` write, then at most one scan, sent again by the fabric,
        ``CNT_REFUSED`` at 0, the busy bit back to 0 and the next command
        carried out)
@@ -282,12 +282,12 @@ eased, and no row is open.
      - With ``tw_ready`` low and a transfer of several pages in the dirty
        unit's head slot, ``mark_room`` fell for a clock, so ``tw_valid`` fell
        while a transfer waited (random pages from both columns, ``tw_ready``
-       high 60% of the time). The bench's ``tw_`` link check allowed
+       high 60% of the time). The testbench's ``tw_`` link check allowed
        withdrawals, which hid it, and CR-6's test did not hold.
      - serious
      - Room that was given and not used stays given, because the tail slot
        is still free when no transfer came.
-     - The ``tw_`` link check of the bench now allows no withdrawal, on
+     - The ``tw_`` link check of the testbench now allows no withdrawal, on
        every run (runs ``backpressure`` and ``random`` had counted 42 and 12
        before the fix)
    * - CR-11
@@ -301,7 +301,7 @@ eased, and no row is open.
        sent once the core runs. A command the core took before the reset may
        therefore run once more, which after the reset's sweep finds nothing
        to do (a scan sends the single zero beat).
-     - Bench run ``core_reset`` (a snapshot cut by a reset gives the counts
+     - Testbench run ``core_reset`` (a snapshot cut by a reset gives the counts
        before it or the cleared ones, and the six short resets around a
        ``COMMAND`` write)
    * - CR-12
@@ -311,7 +311,7 @@ eased, and no row is open.
      - minor
      - None in the RTL. The interface specification gives this outcome, so
        software that needs both writes the second after the first has run.
-     - Bench run ``core_reset`` (two scans written during a reset of 400
+     - Testbench run ``core_reset`` (two scans written during a reset of 400
        clocks give one scan and no refusal)
    * - CR-13
      - The plan's section on registers and crossings did not describe the

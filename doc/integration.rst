@@ -13,7 +13,7 @@ bazaar-vpt interface specification, and the reasons behind the layout in the pla
 =================  ====================================================================
 File               Contents
 =================  ====================================================================
-``vpt.gds``        Layout with the kit's cells merged in
+``vpt.gds``        Layout with the PDK's cells merged in
 ``vpt.lef``        Abstract. Every layer from M1 to M9 is blocked over the whole die,
                    over the pins too, so the chip routes no wire over the block.
 ``vpt.v``          Netlist without fill, decap and tap cells
@@ -48,9 +48,10 @@ pin layers, and the second each bus in the order of its first pin along the edge
 
 .. include:: tables/pins.rst
 
-Each lane's pins on the north and south edges stand over that lane's own column, so a bus such as
-``rq_x`` spans all five columns, and the last table gives the span of each lane. ``pt_in_data[i]``
-and ``pt_out_data[i]`` are at the same height, so the color bus can run straight on at either side.
+Each lane's pins on the north and south edges are placed over that lane's own column, so a bus such
+as ``rq_x`` spans all five columns, and the last table gives the span of each lane.
+``pt_in_data[i]`` and ``pt_out_data[i]`` are at the same height, so the color bus can run straight
+on at either side.
 
 Macros
 ======
@@ -212,7 +213,7 @@ FF took hold buffers inside the block, counted here by the pin that each chain o
 A neighbour that guarantees more than 0 would let a later layout save port-data buffers, once the
 minimum delay in ``constraints/func.sdc`` says so.
 
-The block's own hold slack is small at the fast corner: +1.1 ps in sign-off run S7, on paths inside
+The block's own hold slack at the fast corner is small, +1.1 ps in sign-off run S7 on paths inside
 the block. The layout keeps no hold margin for a chip-level analysis that times the block flat
 with its neighbours, where clock arrivals and parasitics at the block's edge can differ from the
 block's own. Such an analysis should check hold inside the block again, and a chip that needs a
@@ -222,10 +223,11 @@ Power
 =====
 
 The block runs from one supply, VDD and VSS, and is timed for 1.4 GHz at the slow corner (SS,
-0.63 V, 100 C). Sign-off measures power on the bench's workload at the typical corner. It measures
-the static drop of each rail from the block's M9 straps with ideal supplies, against 3% of the 0.7 V
-nominal (21 mV). The flow's own analysis of the same layout runs at the slow corner's 0.63 V without
-the workload's activity and reads higher (last column). Sign-off's figures are the ones that count.
+0.63 V, 100 C). Sign-off measures power on the testbench's workload run at the typical corner. It
+measures the static drop of each rail from the block's M9 straps with ideal supplies, against 3% of
+the 0.7 V nominal (21 mV). The flow's own analysis of the same layout runs at the slow corner's
+0.63 V without the workload's activity and reads higher (last column). Sign-off's figures are the
+ones that count.
 
 .. include:: tables/power.rst
 
@@ -242,10 +244,10 @@ block a smaller share, which then needs more metal in the block's grid.
 Scan
 ====
 
-Every flop of the block except the synchronizers' flops is a scan flop on one of 17 chains, stitched by location after the first
-global placement. The SRAMs are not scanned. Chains 0 to 15 run on ``core_clk`` and chain 16 on
-``ahb_hclk``, and all their ports are on the west edge (see Pins). The kit's scan flop has only an
-inverting output, so a chain of odd length inverts its data.
+Every flop of the block except the synchronizers' flops is a scan flop on one of 17 chains, stitched
+by location after the first global placement. The SRAMs are not scanned. Chains 0 to 15 run on
+``core_clk`` and chain 16 on ``ahb_hclk``, and all their ports are on the west edge (see Pins). The
+PDK's scan flop has only an inverting output, so a chain of odd length inverts its data.
 
 .. include:: tables/scan.rst
 
@@ -269,11 +271,12 @@ is tied to 0 in the RTL, so a simulation of the chip on the block's RTL sees no 
 Rate
 ====
 
-At five lanes and 1.4 GHz the block takes five quads a clock, so 5 x 4 x 1.4e9 = 28 Gsamples/s.
-The raster backend writes 44.8 Gsamples/s, which needs eight lanes. This block has five because of
-the size of a lane, measured at eight lanes in runs R01 and R02 and at four to seven in runs R03 to
-R06 (see the run list). Each lane costs about 7,700 synthesized and 9,000 placed cells, eight lanes placed 111,234 cells without taps, and five came
-nearest the planned 80,000. One block at five lanes therefore gives 62.5% of the backend's rate.
+At five lanes and 1.4 GHz the block takes five quads a clock, so 5 x 4 x 1.4e9 = 28 Gsamples/s. The
+raster backend writes 44.8 Gsamples/s, which needs eight lanes. This block has five because of the
+size of a lane, measured at eight lanes in runs R01 and R02 and at four to seven in runs R03 to R06
+(see the run list). Each lane costs about 7,700 synthesized and 9,000 placed cells, eight lanes
+placed 111,234 cells without taps, and five came nearest the planned 80,000. One block at five lanes
+therefore gives 62.5% of the backend's rate.
 
 The lane count is the parameter that a derivative changes for rate. It is ``LANE_COUNT`` in
 ``rtl/vpt_pkg.sv``, which the top's ``LANES`` and the flow both take, and the interface allows 4 to

@@ -497,7 +497,7 @@ in the replay buffer, and the input stalls once that buffer is full. After the
 fill no more quads join, and the next lookup of the page waits until the
 joined quads have left, one a clock. The wait is therefore at most 64 clocks
 plus about ten of pipeline, and (512 - 75) / 512 = 85% of a 512-clock window
-is left for hits. The bench figure ``hot_page_throughput_pct`` measures the
+is left for hits. The testbench figure ``hot_page_throughput_pct`` measures the
 row above, with every lane offering the page and ``tw_ready`` high.
 
 Marks go to the dirty banks in two columns, banks 0 to 7 (``ppage[3]`` = 0)
@@ -516,7 +516,7 @@ A replayed quad takes a free lane of the next output transfer. If no lane has
 been free for four clocks, the front of the pipeline stalls one clock to make
 one, so replays cannot be starved by hits.
 
-The bench reports ``hit_throughput_pct`` (quads accepted per 100 lane-clocks
+The testbench reports ``hit_throughput_pct`` (quads accepted per 100 lane-clocks
 in a window of rasterized hits with every lane offering a quad each clock, no
 shared banks and ``tw_ready`` high) and ``hit_latency_cycles`` (the longest
 hit latency as defined above, printed again as ``max_hit_latency_cycles``
@@ -832,7 +832,7 @@ Scan
 ``scan_en`` is 1 to shift and 0 to capture. Every flop but those of the
 two-flop synchronizers is on one of the 17 chains. Chains 0 to 15 are clocked
 by ``core_clk`` and chain 16 by ``ahb_hclk``. The SRAMs are not scanned. A
-chain may invert its data, since the kit's scan flop has only an inverting
+chain may invert its data, since the PDK's scan flop has only an inverting
 output, and the stitching run records the length and polarity of every chain.
 ``scan_en`` also enables every clock gate. In the RTL, ``scan_out`` is tied to
 0, and the chains exist in the placed netlist only.

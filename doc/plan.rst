@@ -139,7 +139,7 @@ so the marks merge and the buffer rarely fills. A full crossbar from every
 lane into every entry would have cost about 30,000 cells, twice the unit as
 built.
 
-The two columns of banks stand about 250 um apart, so each column has its own
+The two columns of banks are placed about 250 um apart, so each column has its own
 input registers (enables, address, data and mask) placed beside it, and the
 sweep is registered there too. During a scan each column also picks its own
 lowest non-zero mask into a register beside it, so one 64-bit mask a column
@@ -232,7 +232,7 @@ Memories
 ========
 
 ===============  ========================  ======================  =====  ============  ==========
-Use              Organization              Kit macro               Count  Size (um)     Area (um2)
+Use              Organization              PDK macro               Count  Size (um)     Area (um2)
 ===============  ========================  ======================  =====  ============  ==========
 Page-entry bank  256x64, single port       ``fakeram_256x64``      8      16.72 x 42.0  5,618
 Replay buffer    64x64, 1R1W               ``fakeregfile_64x64``   3      8.36 x 28.0   702
@@ -241,7 +241,7 @@ Total                                                              27           
 ===============  ========================  ======================  =====  ============  ==========
 
 Each macro sits behind a wrapper, and the project keeps its own behavioural
-models of the three, with the kit's module and pin names. The kit's own
+models of the three, with the PDK's module and pin names. The PDK's own
 models have other ports or OR their writes. Our models read one clock after
 the address, and a read and a write of one word in one clock return the old
 word. The macros' timing views are typical only, so sign-off derates them by
@@ -345,15 +345,15 @@ With 14 um channels the cluster is 2 x 47.4 + 14 = 108.9 um wide and
 2 x 42 + 14 = 98 um high, which leaves 63 um of height for the north and
 south lane bands. The coalescer sits just north of the cluster, so the
 crossbars are short. The replay buffer and the miss table sit east of the
-cluster, between it and the L2 port. The dirty banks stand in two columns of
-four MY/R0 pairs against the west and east strips, 30.7 um wide, with their
-merging buffers in the pair channels. Two pairs stand on the south edge of
-the core and two hang from its north edge, which leaves a band of 11.8 um at
-mid-height where M2 and M4 cross the columns. Only marks (page and region,
-17 bits a lane) travel to them, and each column picks its own mask for the
-scan, so one mask a column crosses the die. The replay buffer's three parts
-stand half a channel apart for the same reason: stacked edge to edge they
-closed M2 and M4 over 84 um.
+cluster, between it and the L2 port. The dirty banks are placed in two
+columns of four MY/R0 pairs against the west and east strips, 30.7 um wide,
+with their merging buffers in the pair channels. Two pairs are placed against
+the south edge of the core and two against its north edge, which leaves a
+band of 11.8 um at mid-height where M2 and M4 cross the columns. Only marks
+(page and region, 17 bits a lane) travel to them, and each column picks its
+own mask for the scan, so one mask a column crosses the die. The replay
+buffer's three parts are placed half a channel apart for the same reason.
+Stacked edge to edge, they closed M2 and M4 over 84 um.
 
 Every channel that holds cells is at least 14 um wide, or gets its taps from
 our own script, because the stock tap step leaves narrower rows untapped.
@@ -450,7 +450,7 @@ Scan
 
 Every flop but those of the two-flop synchronizers becomes a scan flop, on 17
 chains. Chains 0 to 15 run on the core clock and chain 16 on the fabric clock,
-and they are stitched by location after the first global placement. The kit's
+and they are stitched by location after the first global placement. The PDK's
 ``SDFH`` has only an inverting output, so a chain of odd length inverts its
 data. Clock gates are ``ICGx1`` cells with ``scan_en`` on their test enable,
 and ``scan_en`` gets a buffer tree of its own. The SRAMs are not scanned. In
@@ -488,9 +488,9 @@ Placement does global placement, chain stitching by location, detailed
 placement and repair. The ECO stage repairs the routed block on the final
 stage's extraction and routes the changed nets again, and its layout is the
 one that is handed off and signed off. ``flow/tech.tcl`` sets up the
-technology for every stage. It reads LEF and Liberty from the kit at build
+technology for every stage. It reads LEF and Liberty from the PDK at build
 time, sets the layer RC, and reads the cell lists (don't-use, clock, hold,
-tie, filler and Vt groups), which are made from the kit at build time and only
+tie, filler and Vt groups), which are made from the PDK at build time and only
 tighten it. LVT is unrestricted and SLVT is held to 35% of cells. Signals
 route on M2 to M7, since M1 holds the cells' pins and rails. make reruns a
 stage only when its inputs' content changes.
@@ -561,7 +561,7 @@ Both models pass. They settled these rules, which the RTL follows:
 
 The models leave out the front end before S5, residency and drops, the pair of
 entries in one fill, request back-pressure in the pipeline model, dirty marks
-and resets. The bench covers those.
+and resets. Those are left to the testbench runs under Verification.
 
 Verification
 ============
@@ -572,7 +572,7 @@ seed. Runs that have hits without bank conflicts print
 ``hit_latency_cycles``, and sign-off takes the largest.
 
 ==================  ===========================================================
-Bench run           Covers
+Testbench run       Covers
 ==================  ===========================================================
 ``workload``        Sustained rasterized hits on every lane, the throughput and
                     latency figures, and the activity for power

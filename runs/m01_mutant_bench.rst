@@ -1,7 +1,7 @@
 M01: the mutant check's run without a mutant
 ============================================
 
-Sign-off's mutant check first runs every bench run on the RTL as Yosys reads it, with no mutant on.
+Sign-off's mutant check first runs every testbench run on the RTL as Yosys reads it, with no mutant on.
 Eleven runs pass there, and ``core_reset`` fails at 2.95 us::
 
    core reset with 14 fills waiting
@@ -17,4 +17,4 @@ idle. Moving the source to sample ``rq_ready`` on the falling edge alone did not
 lost wake-up does not come from reading the block's outputs on the rising edge.
 
 The check is listed in ``signoff/pending`` until the cause is found. No mutant has been judged yet,
-and the bench's strength against mutants is unknown.
+and the testbench's strength against mutants is unknown.

@@ -26,7 +26,7 @@ plain build), so the raster source was never woken. The recorded value was updat
 the edge was lost for every process still waiting on it. Static ``always @(negedge ...)`` blocks
 still ran, since they follow the accumulated triggers. Whether a run meets the fault depends on
 the order in which two processes due at one time leave the delay queue, which is why the same
-bench passed on the plain RTL.
+testbench passed on the plain RTL.
 
 Fix
 ---
@@ -64,7 +64,7 @@ The first judgement caught 28 of 30 drawn mutants and 17 of 20 in control logic,
   register (93).
 
 ==========================  =============  ==============  ==========================
-Bench                       runs passing   all (bar 26)    control (bar 14)
+Testbench                   runs passing   all (bar 26)    control (bar 14)
 ==========================  =============  ==============  ==========================
 before (M01)                11 of 12       not judged      not judged
 race fixed                  12 of 12       28 of 30        17 of 20
@@ -82,6 +82,6 @@ Two survivors remain, and we see no test for either:
   still writes all 256 words of that bank, only in another order, and the block is idle while it
   sweeps. A reset in the middle starts a full sweep again.
 
-What was not run: the draw was judged with the default seed only, and the input-register step
-checks the pipeline's one transfer of room from the plan rather than a rate that the interface
-document states.
+The draw was judged with the default seed only, and no other seed was run. The input-register
+step checks the pipeline's one transfer of room from the plan rather than a rate that the interface
+specification states.

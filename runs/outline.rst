@@ -2,10 +2,10 @@ Outline at RTL freeze
 =====================
 
 The floorplan stage derived the outline from the synthesized netlist of the frozen RTL (commit
-``1c19d1f``, five lanes): the cells' footprints from their LEF and the 27 macros, at 60% and 1.6 to 1
-with the long side east to west. Width and height are then rounded to the grid step of 2.16 um that
-rows, sites and M4 tracks share, and the die adds 2.16 um on each side for the grid. Lines from the
-floorplan log of runs R13 to R17, which share this outline::
+``1c19d1f``, five lanes). It takes the cells' footprints from their LEF and the 27 macros, at 60%
+and 1.6 to 1 with the long side east to west. Width and height are then rounded to the grid step of
+2.16 um that rows, sites and M4 tracks share, and the die adds 2.16 um on each side for the grid.
+Lines from the floorplan log of runs R13 to R17, which share this outline::
 
    cell area 11021.6 um2, macro area 10814.5 um2
    die 246.942 x 154.440 um, core 242.622 x 150.120 um, utilization 60.0%

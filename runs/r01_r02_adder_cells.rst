@@ -21,4 +21,5 @@ R02      -21.6      -1.8      143
 
 R02 met the trial target of -36 ps. The paths left are the fill decode behind ``l2_fill_id``, the
 per-clock counts, the ready ports and the dirty scan's bank selects, which the RTL fixes made after
-R06 address. The hold figures are before the clock tree and say nothing yet about the SRAMs' 50 ps hold.
+R06 address. The hold figures are before the clock tree and say nothing yet about the SRAMs' 50 ps
+hold.

@@ -3,7 +3,7 @@ R08, R09 and S1: the first pass through routing and sign-off
 
 R08 took five lanes through the clock tree, global routing, detailed routing and the final stage
 with the stage scripts of commit 6e37cc6. The first global route of the committed placement
-overflowed by 11,832: each of the 1,024 pass-through bits crossed both columns of dirty banks twice
+overflowed by 11,832. Each of the 1,024 pass-through bits crossed both columns of dirty banks twice
 on M6, because the port buffers were placed outside the side strips that hold the pass-through
 flops. With the port buffers held in the strips the overflow fell to 26 to 29, and that fix is in
 ``flow/place.tcl`` now (R09).

@@ -1,21 +1,21 @@
 R18, R19 and S3 to S5: closing the sign-off misses of S2
-=======================================================
+========================================================
 
 Sign-off run S2 on layout R17 left a setup miss of 3.0 ps at SS from ``ds_ready``, a static drop of
 3.03% on VSS, four groups that the timing audit never reached, and no record row. R18 and R19 took
 the flow from there. Figures are in ps at SS in ``func`` unless a column says otherwise. "timed" is
 the stage's own WNS, before its margin is taken off.
 
-======  ========  =======  ==========  ==========  ==========  ===========  =======  ==============
-run     commit    placed   clock tree  global rt.  routed      ECO (hold    overflow flow IR VDD /
-                  (timed)  (timed)     (timed)     (hold FF)   FF)                   VSS (0.63 V)
-======  ========  =======  ==========  ==========  ==========  ===========  =======  ==============
-R17     5662625   +33.6    +13.8       +10.8       -0.8 (-2.4) n/a          0        3.11% / 3.41%
-R18     ff5c97b   +50.6    +1.5        -4.5        +13.8 (0.0) +13.8 (+6.6) 1        2.80% / 3.26%
-R19     cf71725   +28.1    +9.1        +3.9        +4.1 (-2.2) +4.1 (+7.6)  16       2.84% / 2.92%
-R20     2852cc8   +28.1    +1.7        +10.1       +11.1       +12.4 (+2.3) 12       2.74% / 3.07%
+======  ========  =======  ==========  ==========  ===========  ============  ========  ==============
+run     commit    placed   clock tree  global rt.  routed       ECO (hold     overflow  flow IR VDD /
+                  (timed)  (timed)     (timed)     (hold FF)    FF)                     VSS (0.63 V)
+======  ========  =======  ==========  ==========  ===========  ============  ========  ==============
+R17     5662625   +33.6    +13.8       +10.8       -0.8 (-2.4)  n/a           0         3.11% / 3.41%
+R18     ff5c97b   +50.6    +1.5        -4.5        +13.8 (0.0)  +13.8 (+6.6)  1         2.80% / 3.26%
+R19     cf71725   +28.1    +9.1        +3.9        +4.1 (-2.2)  +4.1 (+7.6)   16        2.84% / 2.92%
+R20     2852cc8   +28.1    +1.7        +10.1       +11.1        +12.4 (+2.3)  12        2.74% / 3.07%
                                                    (-0.7)
-======  ========  =======  ==========  ==========  ==========  ===========  =======  ==============
+======  ========  =======  ==========  ==========  ===========  ============  ========  ==============
 
 Each routed with 0 router violations. R18's stage stamps match commit ff5c97b (it was started from
 the working copy that became c151564 to ff5c97b), R19 is commit cf71725, and R20 is commit 2852cc8,
@@ -48,14 +48,14 @@ Layer RC and the RC correlation
 The correlation now compares the extraction with the global-route stage's own estimates, which
 price each guide with the layer RC, since that is the RC used before routing. R18 was built with a
 least-squares fit of the layer RC to R17's routed nets (20 to 40% more capacitance per um than the
-kit's values). On R18's route that fit read the 2,000 worst paths 5.3% pessimistic with 38 paths over
-10%, and the kit's values 2.2% pessimistic with one path over 10%. The fit charges routed length,
+PDK's values). On R18's route that fit read the 2,000 worst paths 5.3% pessimistic with 38 paths over
+10%, and the PDK's values 2.2% pessimistic with one path over 10%. The fit charges routed length,
 and the estimates charge guides, which are longer. ``make layer-rc`` now places the layer RC between
-the kit's values and the fit by trials of the estimates, and on R18 the best step was 0, so R19 uses
-the kit's values. R18's global-route stage, on the fit, read 18 ps below its own routed result.
+the PDK's values and the fit by trials of the estimates, and on R18 the best step was 0, so R19 uses
+the PDK's values. R18's global-route stage, on the fit, read 18 ps below its own routed result.
 
 The one path over 10% on R18 (``u_check.matched`` to ``u_miss_table.vpage[253]``, 510 ps extracted,
-453 ps estimated) loses most of it on a single net: an ``AOI21x1`` output that the router laid at
+453 ps estimated) loses most of it on a single net, an ``AOI21x1`` output that the router laid at
 14.7 fF against 7.5 fF in its guide, which doubles that stage's slew to 188 ps. No layer RC follows
 a detour of that size.
 
@@ -131,10 +131,10 @@ global routing at -3.3, -9.7 and -1.3 ps from sign-off's WNS.
 
 On R20 the RC correlation first read a mean absolute error of 2.34% with 3 of 2,000 paths over 10%.
 Its sessions, like the stages before R18, read the constraints before the parasitics, so the port
-delays counted from another clock reference and the port paths were ranked wrongly among the
-2,000. Read again after the parasitics, the correlation reads a mean absolute error of 2.10% (mean
-+1.9%) with 1 path over 10%: ``rq_valid[4]`` into a clock-gate enable, 99.2 ps extracted and 112.7 ps
-estimated (+13.5%). Along that path both nets carry 15 to 20% more capacitance in their guides than
+delays counted from another clock reference and the port paths were ranked wrongly among the 2,000.
+Read again after the parasitics, the correlation reads a mean absolute error of 2.10% (mean +1.9%)
+with 1 path over 10%, ``rq_valid[4]`` into a clock-gate enable (99.2 ps extracted and 112.7 ps
+estimated, +13.5%). Along that path both nets carry 15 to 20% more capacitance in their guides than
 in their routed wires (13.4 and 13.8 fF against 11.8 and 11.4 fF). The errors run from -4.8% to
 +13.5%, so no single layer RC brings every path within 10%, and the item stays open.
 
@@ -143,5 +143,5 @@ and fails the timing views at two high-fanout inputs, whose setup arcs are pessi
 (``ahb_hresetn``, SS) and 6.9, 9.2 and 2.7 ps (``tw_ready``, SS, TT, FF). Every other port is within
 0.7 ps.
 
-Not run: a whole sign-off run. The four groups of the audit have not finished on the final
+No whole sign-off run was made. The four groups of the audit have not finished on the final
 constraints. The hold list of the cell lists is still not given to the hold repair.

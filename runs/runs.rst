@@ -5,36 +5,36 @@ One row per run that decided something. Slack is at the slow corner (SS) in ``fu
 corner (FF) before the clock tree is built, so hold figures at placement are with ideal clocks.
 Cells are synthesized cells and placed instances (taps, port buffers and repair buffers included).
 
-======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
-run     stage       lanes  WNS (ps)   TNS (ns)  hold (ps) overflow  DRC    cells (synth / placed)   area (um2)
-======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
-R01     placement   8      -62.5      -18.9     -11.2     n/a       n/a    92,319 / 118,003         28,433
-R02     placement   8      -21.6      -1.8      -5.5      n/a       n/a    93,133 / 120,139         28,545
-R03     placement   4      -36.7      -1.1      -12.3     n/a       n/a    62,478 / 81,748          22,465
-R04     placement   5      -73.0      -2.7      -12.9     n/a       n/a    69,916 / 90,650          23,871
-R05     placement   6      -13.8      -0.1      -12.9     n/a       n/a    77,076 / 98,436          25,251
-R06     placement   7      -55.0      -5.3      -10.8     n/a       n/a    84,521 / 107,369         26,628
-R07     placement   5      +30.9      0.0       -12.0     n/a       n/a    70,952 / 90,128          24,044
-R08     clock tree  5      -47.1      -0.2      +0.3      n/a       n/a    70,952 / 104,561         n/a
-R08     global rt.  5      -69.0      -1.8      +0.4      29        n/a    70,952 / 108,173         n/a
-R08     det. route  5      -47.2      -0.3      +0.3      n/a       3,736  70,952 / 112,000         n/a
-R09     placement   5      +25.4      0.0       -13.7     n/a       n/a    70,907 / 90,614          24,059
-R10     det. route  5      -11.1 (g)  -1.0      n/a       200       91     71,333 / 106,595         n/a
-R11     det. route  5      +19.8 (g)  0.0       +2.3      1         2      74,212 / 108,959         n/a
-R12     det. route  5      +6.3 (g)   -0.3      n/a       30        296    74,212 / 109,983         n/a
-R13     det. route  5      +23.1 (g)  0.0       n/a       10        503    74,006 / n/a             n/a
-R14     det. route  5      +22.5 (g)  0.0       n/a       5         652    74,006 / n/a             n/a
-R15     det. route  5      +16.0 (g)  0.0       n/a       0         3,160  74,006 / n/a             n/a
-R16     final       5      -14.2      -0.2      +1.2      0         2      74,006 / 201,926 (f)     n/a
-R17     final       5      -0.8       -0.0      -2.4      0         0      74,006 / 111,526         n/a
-S2      sign-off    5      -3.0       -0.0      met       n/a       0      73,721 / 111,526         n/a
-R18     ECO         5      +13.8      0.0       +6.6      1         0      74,006 / 114,608         n/a
-S3      sign-off    5      +15.8      0.0       +6.2      n/a       n/a    n/a                      n/a
-R18-ir  final       5      +6.7       0.0       +4.5      0         0      74,006 / 110,146         n/a
-R19     ECO         5      +4.1       0.0       +7.6      16        0      74,006 / 109,784         n/a
-R20     ECO         5      +12.4      0.0       +2.3      12        0      74,006 / 109,231         n/a
-S7      sign-off    5      +11.4      0.0       +1.1      n/a       0      73,721 / 101,806         n/a
-======  ==========  =====  =========  ========  ========  ========  =====  =======================  ==========
+======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
+run     stage       lanes  WNS (ps)   TNS (ns)  hold (ps)  overflow  DRC    cells (synth / placed)   area (um2)
+======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
+R01     placement   8      -62.5      -18.9     -11.2      n/a       n/a    92,319 / 118,003         28,433
+R02     placement   8      -21.6      -1.8      -5.5       n/a       n/a    93,133 / 120,139         28,545
+R03     placement   4      -36.7      -1.1      -12.3      n/a       n/a    62,478 / 81,748          22,465
+R04     placement   5      -73.0      -2.7      -12.9      n/a       n/a    69,916 / 90,650          23,871
+R05     placement   6      -13.8      -0.1      -12.9      n/a       n/a    77,076 / 98,436          25,251
+R06     placement   7      -55.0      -5.3      -10.8      n/a       n/a    84,521 / 107,369         26,628
+R07     placement   5      +30.9      0.0       -12.0      n/a       n/a    70,952 / 90,128          24,044
+R08     clock tree  5      -47.1      -0.2      +0.3       n/a       n/a    70,952 / 104,561         n/a
+R08     global rt.  5      -69.0      -1.8      +0.4       29        n/a    70,952 / 108,173         n/a
+R08     det. route  5      -47.2      -0.3      +0.3       n/a       3,736  70,952 / 112,000         n/a
+R09     placement   5      +25.4      0.0       -13.7      n/a       n/a    70,907 / 90,614          24,059
+R10     det. route  5      -11.1 (g)  -1.0      n/a        200       91     71,333 / 106,595         n/a
+R11     det. route  5      +19.8 (g)  0.0       +2.3       1         2      74,212 / 108,959         n/a
+R12     det. route  5      +6.3 (g)   -0.3      n/a        30        296    74,212 / 109,983         n/a
+R13     det. route  5      +23.1 (g)  0.0       n/a        10        503    74,006 / n/a             n/a
+R14     det. route  5      +22.5 (g)  0.0       n/a        5         652    74,006 / n/a             n/a
+R15     det. route  5      +16.0 (g)  0.0       n/a        0         3,160  74,006 / n/a             n/a
+R16     final       5      -14.2      -0.2      +1.2       0         2      74,006 / 201,926 (f)     n/a
+R17     final       5      -0.8       -0.0      -2.4       0         0      74,006 / 111,526         n/a
+S2      sign-off    5      -3.0       -0.0      met        n/a       0      73,721 / 111,526         n/a
+R18     ECO         5      +13.8      0.0       +6.6       1         0      74,006 / 114,608         n/a
+S3      sign-off    5      +15.8      0.0       +6.2       n/a       n/a    n/a                      n/a
+R18-ir  final       5      +6.7       0.0       +4.5       0         0      74,006 / 110,146         n/a
+R19     ECO         5      +4.1       0.0       +7.6       16        0      74,006 / 109,784         n/a
+R20     ECO         5      +12.4      0.0       +2.3       12        0      74,006 / 109,231         n/a
+S7      sign-off    5      +11.4      0.0       +1.1       n/a       0      73,721 / 101,806         n/a
+======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
 port buffers held in the side strips; hold after the tree is at the fast corner with propagated

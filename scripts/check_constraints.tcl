@@ -1,14 +1,4 @@
 # Constraint coverage of one mode on the handed-off database, at the slow corner
-#
-# It gives within a minute a part of what the sign-off timing audit judges in hours: every
-# endpoint has a required time, every register a clock and no more than one per mode, every input a
-# delay, no combinational loop is cut, every generated clock has a source, and the clocks have the
-# periods and uncertainties that the specification gives the mode. It does not trace single ports or
-# say whether each exception matches a path; the grouped audit of the early sign-off run does that.
-#
-# CHECK_MODE is func or shift, CHECK_DB_STAGE another stage than the one handed off, and CHECK_OUT a
-# folder for what it writes. CHECK_FAULT=no_port_delay reads the constraints without the dirty scan's
-# port delays, to see the check fail.
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/vpt"}]
 set stage [expr {[info exists ::env(CHECK_DB_STAGE)] ? $::env(CHECK_DB_STAGE) : $::env(HANDOFF_STAGE)}]
 set mode $::env(CHECK_MODE)
@@ -40,15 +30,15 @@ proc report {passed text} {
   }
 }
 
-# Known items, each with its reason: the core reset pin is asynchronous in the functional mode and
-# enters only the first stage of its two-flop synchronizer, bounded there by set_max_delay (the
-# specification's reset crossing). The shift mode gives the pin a delay like every other port.
+# Known items. The core reset pin is asynchronous in the functional mode and enters only the first
+# stage of its two-flop synchronizer, where set_max_delay bounds it. The shift mode gives the pin a
+# delay like every other port.
 array set allowed {
   func,inputs {core_rst_n}
   func,endpoints {u_core_reset.u_sync.first_stage*/D}
 }
 
-# The specification's clocks: period and setup uncertainty in ps, by mode; hold uncertainty 8 ps
+# clock periods and setup uncertainties in ps, by mode
 array set periods {func,core_clk 714 func,fabric_clk 1250 shift,core_clk 10000 shift,fabric_clk 10000}
 array set setup_uncertainty {func,core_clk 21.5 func,fabric_clk 37.5 shift,core_clk 300 shift,fabric_clk 300}
 set names [lsort [lmap clock [all_clocks] {get_full_name $clock}]]

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Print the pins of a DEF: signal pins by edge as buses with their first and last position, the supply
-straps, and the span of each lane's pins."""
+"""Print the signal and supply pins of a DEF as reStructuredText tables."""
 
 import argparse
 import re

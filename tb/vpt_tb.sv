@@ -358,7 +358,7 @@ module vpt_tb;
     repeat (count) @(posedge ahb_hclk);
   endtask
 
-  // the run ends from one place, so that the report is not copied into every caller
+  // end of a failed run
   task automatic abort_run(string message);
     fail(message);
     abort_requested = 1;
@@ -377,7 +377,7 @@ module vpt_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // register and drain operations, served by one process so that each body exists once
+  // register and drain operations, served by one process
 
   typedef enum int {
     OP_WRITE,
