@@ -210,6 +210,12 @@ FF took hold buffers inside the block, counted here by the pin that each chain o
 
 .. include:: tables/hold_buffers.rst
 
+Each row counts the buffers of a chain back from the pin that the chain ends on, and the last row
+counts each cell that the stage added once. The rows don't add up to the last row (8,968 against
+8,963 at the clock tree, 4,520 against 4,867 at global route in R20). The counting script allows
+two causes, since a buffer shared by two chains counts in both and a cell that drives only an
+output port counts in none, but we have not measured the share of each.
+
 A neighbour that guarantees more than 0 would let a later layout save port-data buffers, once the
 minimum delay in ``constraints/func.sdc`` says so.
 

@@ -118,6 +118,59 @@ has a load. They are unused read-data bits of the SRAMs (43 on each of the eight
 and 48 on one replay register file). No net is annotated in part. ASAP7 has one set of RC rules, so
 the one extraction serves all three corners.
 
+Cause of the two pessimistic ports
+----------------------------------
+
+On the layout that run S12 judges, rebuilt from a second clone of its commit to an identical ECO
+DEF, the views are still off at two inputs beyond the 2 ps tolerance, and every other port is
+within 0.7 ps::
+
+   ss setup  worst -7.554 ps at ahb_hresetn, tw_ready -6.895 ps (2 ports over)
+   tt setup  worst -9.212 ps at tw_ready (1 port over)
+   ff setup  worst -2.687 ps at tw_ready (1 port over)
+   hold      within 0.55 ps at every corner
+
+The cause is how the timer counts the inputs of one gate that switch together, which makes a
+stacked gate slower on its late edge. Both sessions leave that on, as is the default. Timing the
+block, the timer counts only inputs that sit on one net or on its buffered and inverted copies.
+Writing the view, it times one port at a time and counts every input of a gate that the port
+reaches, through any logic, as switching together. ``tw_ready`` and ``ahb_hresetn`` fan out
+through logic that meets again at gates with many inputs. On the falling path from ``tw_ready`` to
+``u_dirty.u_group.mark_room`` an ``AND5x1`` takes four of its inputs from three ``NAND2`` and one
+``NOR2``, all fed from the port's buffer tree, and a ``NOR2x1`` takes both inputs from two ``AND2``
+on that tree. The block's timing adds nothing at these gates, and the view adds the full penalty.
+
+These are the steps that showed it, at SS unless noted:
+
+* The view's falling setup at ``tw_ready`` is 66.28 ps at zero slew, and the block needs 59.39 ps.
+  Over input slews of 0 to 40 ps the gap stays at 6.8 to 6.9 ps, and it is the same at every clock
+  slew, so the table's index points and interpolation are not the cause. The rising arc agrees to
+  0.13 ps.
+* Neither session has a driver or an input transition at the port, and the port drives one
+  ``BUFx2``, so the pin capacitance of the view (2.3 fF against 7.3 fF with the 5 fF load) plays
+  no part.
+* Holding each gate's delay fixed in turn, the gap falls by 11.4 ps at the ``AND5x1`` and by 2.6 ps
+  at the ``NOR2x1``, and by nothing at the other gates. With every gate on the path fixed the view
+  and the block agree (-33.80 against -33.796 ps).
+* With the switching-together count off while the view is written, ``tw_ready`` needs 59.39 ps in
+  the view, as in the block, and ``ahb_hresetn`` agrees with the block timed the same way.
+
+Neither side is exact at the ``AND5x1``. A transistor-level simulation of that cell at SS (0.63 V,
+100 C, 2.95 fF load, the PDK's cell netlist and SS models) rises in 58.0 ps with the other inputs
+steady, in 64.4 ps with three inputs rising 13.5 ps before the fourth at the arrivals and slews of
+the block's own timing, and in 72.4 ps with all four together. Switching together thus costs
+6.4 ps here, where the block's timing adds nothing and the view adds 11.4 ps, so the block is about
+6 ps optimistic at this gate and the view about 5 ps pessimistic. The path has over 50 ps of setup
+slack in the block, so neither figure puts it at risk, but the block's timing of reconvergent
+logic behind one high-fanout net can be optimistic by a few picoseconds, and sign-off's timer was
+not checked for the same effect.
+
+Writing the views with the count off was tried and not kept. It brings these two ports in line,
+but it makes the view optimistic wherever the block does count one net driving several inputs of
+a gate, by up to 6.4 ps in setup at SS (12 ports, worst ``ahb_hrdata[25]``) and 14.0 ps in hold
+(26 ports, worst ``ahb_hwdata[1]``). A pessimistic view is the safe error for the chip, so the
+views stay as written and ``handoff_views`` stays on the pending list with this cause.
+
 Bad inputs
 ----------
 
