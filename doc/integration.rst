@@ -27,8 +27,15 @@ File               Contents
 
 Each generated table names the layout and sign-off run it comes from. At the time of writing that is
 layout R20, the ECO stage that is handed off, and sign-off run S7, which passed every group it ran.
-R20 is not signed off, because the four groups of the timing audit have not finished on it and no
-whole sign-off run has ended.
+The whole sign-off run S12 of release 1.0 rebuilt R20, with every figure equal to the last digit,
+and ended in SIGNOFF PASS. The block is still not counted as signed off, because one path of the RC correlation
+misses the specification's target.
+
+The timing views agree with the routed block within 0.7 ps at every port but two. At ``tw_ready``
+and ``ahb_hresetn`` their setup arcs ask up to 9.2 ps more than the block needs, which errs on the
+safe side for the chip. The cause is given in the run record Checks of the hand-off views on layout
+R18, under Cause of the two pessimistic ports. ``core_rst_n`` carries clocked setup and hold arcs
+in the views, and the chip must treat it as asynchronous at the block's pin.
 
 Outline
 =======

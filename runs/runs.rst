@@ -34,6 +34,9 @@ R18-ir  final       5      +6.7       0.0       +4.5       0         0      74,0
 R19     ECO         5      +4.1       0.0       +7.6       16        0      74,006 / 109,784         n/a
 R20     ECO         5      +12.4      0.0       +2.3       12        0      74,006 / 109,231         n/a
 S7      sign-off    5      +11.4      0.0       +1.1       n/a       0      73,721 / 101,806         n/a
+S8      sign-off    5      n/a        n/a       n/a        n/a       0      n/a                      n/a
+S12     sign-off    5      +11.4      0.0       +1.1       n/a       0      73,846 / 101,806         n/a
+S13     release     5      +11.4      0.0       +1.1       n/a       0      73,846 / 101,806         n/a
 ======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
@@ -53,9 +56,14 @@ sign-off ir group read 2.28% on VSS and 1.91% on VDD. S4 runs the four groups of
 R18 and S6 on R19. S5 was ``make signoff`` on R19, stopped within minutes once the route check had
 shown the shift-mode fault of the scan enable that R20 fixes. S7 ran every group but the four of
 the timing audit on R20, with ``--record``, and its cell count is that of the netlist handed off.
+S8 was ``make signoff`` on a clean checkout and ended without a verdict when the machine was shut
+down, after 23 groups had passed. S12 is the first whole run from ``make signoff`` on a clean
+checkout to end, and S13 the release run on the same build. Their layout is R20 rebuilt.
+
 Records:
 ``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,
 ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06),
 ``r07_placed_timing.rst`` (R07), ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1) and
-``handoff_views.rst`` (the checks of the hand-off views on R18), ``r18_r19_closure.rst`` (R18 to
-R20 and S3 to S7) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).
+``handoff_views.rst`` (the checks of the hand-off views on R18, and the cause of their two
+pessimistic ports on S12's layout), ``r18_r19_closure.rst`` (R18 to R20 and S3 to S7),
+``s8_s13_whole_runs.rst`` (S8 to S13) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).
