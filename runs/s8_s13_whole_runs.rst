@@ -124,7 +124,8 @@ because it takes three and a half hours.
 
 After S12 a dry run of CI on a clean clone of commit ``c456110``, which changes only documents,
 comments and the pending list's wording against ``6549bfb``, passed its 14 steps in 1,738 s, and
-its routed DEF was byte for byte S12's.
+its routed DEF was byte for byte S12's. A second dry run at ``5a3fe69``, which adds this record,
+passed in 1,636 s with the same DEF.
 
 Not run: a second release run after S12, and the hand-off checks on S12's own build folder. The
 hand-off checks ran on a second clone of ``6549bfb`` whose ECO DEF is byte for byte S12's.

@@ -125,8 +125,8 @@ The RTL is frozen at commit `1c19d1f` (see the plan's section on RTL freeze). A 
 needs a reason from a report, a review or a failing test, and a change to the architecture gets a
 row in the design review, whose findings CR-1 to CR-13 are all answered.
 
-A dry run of CI on a clean clone of commit `c456110` passed its 14 steps in 1,738 s, and its routed
-DEF was identical to S12's.
+Dry runs of CI on clean clones of commits `c456110` and `5a3fe69` passed their 14 steps in 1,738 s
+and 1,636 s, and each routed DEF was identical to S12's.
 
 `make signoff` builds the block to the stage handed off and runs the project's own checks beside a
 whole sign-off run with `--record`, then the stage margins. On this machine it took 4 hours 7
