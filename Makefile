@@ -437,6 +437,16 @@ slvt-share: $(CHECK_NETLIST)
 	$(PYTHON) scripts/check_cells.py $(CHECK_NETLIST) --limit $(PLACED_CELL_LIMIT) \
 	  --vt-groups $(BUILD)/cells/vt_groups.txt --report $(CHECKS)/cells_$(CHECK_STAGE).txt
 
+# Layout picture for the README, of the stage that is handed off as it stands. It never starts a
+# layout stage, so without that stage's DEF it fails.
+PICTURE_DEF ?= $(BUILD)/$(HANDOFF_STAGE).def
+PICTURE ?= runs/vpt_layout.png
+# the run that the caption names
+PICTURE_RUN ?= $(PICTURE_DEF)
+.PHONY: picture
+picture:
+	$(PYTHON) scripts/picture.py $(PICTURE_DEF) $(PICTURE) --run '$(PICTURE_RUN)'
+
 ci:
 	bash scripts/ci.sh
 

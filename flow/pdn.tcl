@@ -18,8 +18,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M6 is the only layer across the dirty columns for the pass-through and every other east-west
-# wire, so its straps take the narrowest of the rule's wide widths. At 0.288 um the router left
-# hundreds of shorts over the east column, and at 0.16 um a few dozen.
+# wire, so its straps take the narrowest of the rule's wide widths.
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 2.7
@@ -47,12 +46,10 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 # Replay buffer
 # The three replay files draw the most current per area in the block, and the core M7 pitch
-# puts one VDD strap over each of them and no VSS strap (the nearest lie 0.5 um west and 1.9 um
-# east of the file), so their ground current ran up to 6 um along the thin M6 straps. Sign-off
-# run S2 on layout R17 measured 3.03% on VSS and 2.18% on VDD there. They now get two M7 straps
-# per net of their own. The flow's own analysis at 0.63 V, which read 3.11% on VDD and 3.41% on VSS
-# for R17, reads 2.84% and 2.92% for R19. The kit's bar-cut via for 0.288 um M7 is left out, so
-# that V6 has the same square cuts at 0.078 um as the core grid.
+# leaves each of them one VDD strap and no VSS strap overhead, which would send their ground
+# current along the thin M6 straps. They get two M7 straps per net of their own. The kit's
+# bar-cut via for 0.288 um M7 is left out, so that V6 has the same square cuts at 0.078 um as the
+# core grid.
 define_pdn_grid -name replay -macro -cells {fakeregfile_64x64} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid replay -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid replay -layer M7 -width 0.288 -pitch 4.32 -offset 1.0 -snap_to_grid

@@ -1,12 +1,6 @@
-// Dirty scan of the 2,048 pages and the ds_ stream.
-// After scan_start we wait for both merging buffers to empty, then read one word of all
-// 16 banks and clear it in the same clock, since the read returns the old word. The
-// non-zero masks of the word leave in bank order, so pages come out in ascending order.
-// Each column picks its own lowest dirty mask into a register beside it, so only one
-// mask a column crosses the die instead of all 512 read bits. The pick and the send take
-// turns, so the walk's own decision never has to reach the far column in the same clock.
-// One beat is kept in hand until the next is found, which lets ds_last go on the true last
-// beat, and beats leave through a two-entry output stage so that ds_ready only loads enables.
+// Dirty scan of the 2,048 pages onto the ds_ stream
+// Once the merge buffers are empty, each word of the 16 banks is read and cleared in one clock,
+// and its non-zero masks leave in bank order, which is ascending page order.
 module vpt_dirty_scan
   import vpt_pkg::*;
 (
@@ -92,7 +86,8 @@ module vpt_dirty_scan
 
   assign next_mask = (|pending[DIRTY_BANKS/2-1:0]) ? column_mask[0] : column_mask[1];
 
-  // lowest bank of each column still to send
+  // The lowest mask of each column is registered beside the column, and only that one mask
+  // crosses the die, not all of the column's read bits.
   always_comb begin
     for (int column = 0; column < 2; column++) begin
       logic lower_left;
@@ -217,7 +212,7 @@ module vpt_dirty_scan
     end
   end
 
-  // beat in hand
+  // One beat is held back until the next is found, to put ds_last on the true last beat.
   always_ff @(posedge clk) begin
     if (rst) begin
       hand_valid <= 1'b0;

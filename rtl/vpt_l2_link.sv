@@ -1,12 +1,6 @@
 // L2 request and fill link of the miss table
-//
-// Requests go out one per allocated entry, lowest entry first. The request
-// register reloads only when it is empty, which costs a clock between requests
-// but keeps l2_req_ready at the valid flop alone. An accepted fill beat lands
-// in a plain input register and is decoded in the next clock. In the clock
-// after that, the registered stall keeps the front frozen and the fill writes
-// the page-entry word through the bank's free port. A fill whose id names no
-// entry waiting for its fill is dropped and counted.
+// Requests go out one at a time, lowest entry first, and a fill whose id names no waiting entry
+// is dropped and counted.
 module vpt_l2_link
   import vpt_pkg::*;
 (
@@ -84,6 +78,8 @@ module vpt_l2_link
     end
   end
 
+  // The request register reloads only when empty. That costs a clock between requests but keeps
+  // l2_req_ready at the valid flop alone.
   assign request_load = ~l2_req_valid & |unsent;
   assign request_sent = request_load ? next_request : '0;
 

@@ -1,9 +1,8 @@
 include = "signoff/vpt.limits.toml"
 design = "design.json"
 # The timing audit behind the groups constrained, clocks, sdc and exceptions searches the paths of
-# each of the 4,194 ports alone, before and after the exceptions, in one thread. In the whole run S8
-# a search before the exceptions took about 1.2 s in either mode, so the audit needs three to four
-# hours a mode, beside the rest of the run. patience = 6 gives every tool six times its time-out.
+# each of the 4,194 ports alone, before and after the exceptions, in one thread. That takes three
+# to four hours a mode, so every tool is given six times its time-out.
 patience = 6
 
 [files]
@@ -126,4 +125,4 @@ reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave
 [[allow]]
 what = "constant_output"
 names = ["ahb_hresp"]
-reason = "the slave always answers OKAY, as the block specification asks"
+reason = "the slave always answers OKAY, since no register access can fail"

@@ -830,6 +830,10 @@ module vpt_tb;
     $display("workload: %0d quads in %0d clocks on %0d pages, longest hit latency %0d", scoreboard.window_accepts,
              window_clocks, pages.size(), scoreboard.max_latency);
     if (scoreboard.measured_conflicts != 0) fail("workload traffic has bank conflicts");
+    if (scoreboard.measured_leaves != scoreboard.window_accepts) begin
+      fail($sformatf("hit latency measured on %0d of %0d quads", scoreboard.measured_leaves,
+                     scoreboard.window_accepts));
+    end
     if (scoreboard.requests_total != requests_before) fail("workload window sent L2 requests");
     if (service_result[0] - counts_before[0] != scoreboard.window_accepts ||
         service_result[1] != counts_before[1]) begin
@@ -2031,6 +2035,10 @@ module vpt_tb;
     scoreboard.check_epoch("end of run");
     dirty_scan();
     counters("end of run");
+
+    // the run must have reached the L2 request and register checks
+    if (scoreboard.epochs_checked == 0) fail("no epoch with accepted quads had its L2 requests checked");
+    if (ahb.transfers == 0) fail("no AHB transfer completed");
   endtask
 
   function automatic void report();
@@ -2040,6 +2048,7 @@ module vpt_tb;
     $display("run %s: %0d L2 requests, %0d fills, %0d scans, %0d scan beats, %0d color beats, %0d withdrawals",
              test_name, scoreboard.requests_total, scoreboard.fills_total, scoreboard.scans_done,
              scoreboard.scan_beats, pass_through.beats, tw_link.withdrawals);
+    $display("run %s: %0d epochs checked, %0d AHB transfers", test_name, scoreboard.epochs_checked, ahb.transfers);
     if (total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", total_errors());
   endfunction

@@ -71,7 +71,6 @@ module vpt_tb_scoreboard
   int unsigned expected_drops;
   int unsigned expected_unexpected_fills;
   int unsigned expected_refused;
-  int unsigned left_quads;
   int outstanding;
   int lost_quads;
 
@@ -82,7 +81,6 @@ module vpt_tb_scoreboard
   int unsigned requests_total;
   int unsigned fills_total;
   int unsigned scans_done;
-  int unsigned marks_total;
   int unsigned requests_since_reset;
   longint last_fill_cycle;
   longint last_accept_cycle;
@@ -94,6 +92,7 @@ module vpt_tb_scoreboard
   bit touched[bit [18:0]];
   bit [7:0] word_tag[bit [10:0]];
   bit aliasing;
+  // epochs with at least one page to judge
   int unsigned epochs_checked;
 
   // barriers of commit and invalidate
@@ -147,7 +146,6 @@ module vpt_tb_scoreboard
     expected_drops = 0;
     expected_unexpected_fills = 0;
     expected_refused = 0;
-    left_quads = 0;
     outstanding = 0;
     lost_quads = 0;
     accepted_total = 0;
@@ -156,7 +154,6 @@ module vpt_tb_scoreboard
     requests_total = 0;
     fills_total = 0;
     scans_done = 0;
-    marks_total = 0;
     aliasing = 0;
     epochs_checked = 0;
     barrier_pending = BARRIER_NONE;
@@ -282,7 +279,7 @@ module vpt_tb_scoreboard
     foreach (requests_in_epoch[pair]) begin
       if (!wanted.exists(pair)) fail($sformatf("%s: table pair %05h fetched with no quad on it", where, pair));
     end
-    epochs_checked++;
+    if (touched.num() != 0) epochs_checked++;
   endfunction
 
   function automatic void new_epoch();
@@ -305,7 +302,6 @@ module vpt_tb_scoreboard
     expected_drops = 0;
     expected_unexpected_fills = 0;
     expected_refused = 0;
-    left_quads = 0;
     requests_since_reset = 0;
     barrier_pending = BARRIER_NONE;
     scan_active = 0;
@@ -441,11 +437,9 @@ module vpt_tb_scoreboard
         end
 
         dirty.mark(record.ppage, record.where.region);
-        marks_total++;
         order.remove(record.where.vpage, id);
         records.delete(id);
         outstanding--;
-        left_quads++;
         left_total++;
       end
     end

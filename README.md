@@ -48,8 +48,10 @@ of the project's own checks fails on a bad input.
 Other targets: `make synth`, `make place` and the later stages to `make final` (the GDS), `make eco`,
 `make handoff`, `make handoff-checks` (each hand-off view against the layout),
 `make model` (the Murphi models, outside CI), `make check-floorplan`, `make rc-correlation`,
-`make stage-margins`, `make check-constraints`, `make signoff-early-final` and `make doc-tables`
-(the generated tables of the flow data and the integration notes).
+`make stage-margins`, `make check-constraints`, `make signoff-early-final`, `make doc-tables`
+(the generated tables of the flow data and the integration notes) and `make picture PICTURE_RUN=NAME`
+(`runs/vpt_layout.png`, the handed-off layout with its cells coloured by RTL unit and the run named
+in the caption).
 
 The project needs the sign-off command `signoff` (configured in `signoff/vpt.toml` with the locked
 limits in `signoff/vpt.limits.toml`), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
