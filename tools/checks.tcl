@@ -1,4 +1,4 @@
-# Options of laypnr's own for the project's checks in scripts/
+# laypnr's own options and commands, as procs for the checks and the final stage's extraction
 
 # Extraction keeps its result on a block that still has opens or shorts. The correlation then marks
 # its figures as taken on a faulty layout.
