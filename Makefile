@@ -242,6 +242,7 @@ KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5
 VT_TAG_LVT := L
 VT_TAG_SLVT := SL
 VT_TAG_RVT := R
+comma := ,
 RC_DB ?= $(BUILD)/7_route.odb
 # the run that the fitted RC names
 RC_RUN ?= $(RC_DB)
@@ -291,20 +292,50 @@ $(RC_DIR)/paths.csv: $(RC_DIR)/extracted.csv $(RC_GRT_DB)
 rc-correlation: $(RC_DIR)/paths.csv
 	$(PYTHON) scripts/rc_correlation.py $< --report $(RC_DIR)/summary.txt
 
-# Layer RC fitted to the extraction by least squares, then placed between the kit's values and that
-# fit by two trials of the global-route estimates. The result is written for the technology set-up.
-layer-rc: $(RC_DIR)/extracted.csv $(RC_GRT_DB)
-	$(PYTHON) scripts/rc_correlation.py $< --fit $(RC_DIR)/fit_rc.tcl --run '$(RC_RUN)'
-	echo 'source $(KIT_RC)' > $(RC_DIR)/kit_rc.tcl
-	for trial in kit fit; do \
-	  mkdir -p $(RC_DIR)/$$trial; \
-	  cp $(RC_DIR)/extracted.csv $(RC_DIR)/$$trial/; \
-	  RC_TRIAL=$(RC_DIR)/$${trial}_rc.tcl RC_PARASITICS=global RC_GRT_DB=$(RC_GRT_DB) RC_OUT=$(RC_DIR)/$$trial \
-	    $(LAYOUT) -log $(CHECKS)/rc_$$trial.log scripts/rc_correlation.tcl > /dev/null \
-	    || { tail -n 20 $(CHECKS)/rc_$$trial.log; exit 1; }; \
+# Lengths by layer and via counts of every signal net as the global-route estimate charges them
+$(RC_DIR)/guide_lengths.csv: $(RC_GRT_DB) scripts/guide_lengths.tcl flow/tech.tcl | $(CHECKS)
+	mkdir -p $(@D)
+	RC_GRT_DB=$(RC_GRT_DB) RC_LENGTHS=$@ $(LAYOUT) -log $(CHECKS)/rc_lengths.log scripts/guide_lengths.tcl \
+	  > /dev/null || { tail -n 20 $(CHECKS)/rc_lengths.log; exit 1; }
+
+# Layer RC fitted by least squares to the extraction of the nets of the compared paths, on those
+# lengths, then placed on the line through the PDK's values and that fit by trials of the global-route
+# estimates. The result is written for the technology set-up and timed once more for the record. The
+# check proper is rc-correlation on a route made with it, so a miss in that last trial does not stop
+# the target. Another route of the block joins the trials when RC_OTHER_GRT_DB names its global-route
+# database and RC_OTHER_EXTRACTED the extracted.csv of its correlation.
+RC_OTHER_GRT_DB ?=
+RC_OTHER_EXTRACTED ?=
+RC_ROUTES := $(RC_GRT_DB),$(RC_DIR)/extracted.csv,$(RC_DIR) \
+  $(if $(RC_OTHER_GRT_DB),$(RC_OTHER_GRT_DB)$(comma)$(RC_OTHER_EXTRACTED)$(comma)$(RC_DIR)/other)
+
+# trials of the RC files on every route: NAMES
+define rc_trials
+	for route in $(RC_ROUTES); do \
+	  IFS=, read database extracted folder <<< "$$route"; \
+	  for trial in $(1); do \
+	    mkdir -p $$folder/$$trial; \
+	    cp $$extracted $$folder/$$trial/extracted.csv; \
+	    RC_TRIAL=$(RC_DIR)/$${trial}_rc.tcl RC_PARASITICS=global RC_GRT_DB=$$database RC_OUT=$$folder/$$trial \
+	      $(LAYOUT) -log $$folder/$$trial/trial.log scripts/rc_correlation.tcl > /dev/null \
+	      || { tail -n 20 $$folder/$$trial/trial.log; exit 1; }; \
+	  done; \
 	done
+endef
+
+layer-rc: $(RC_DIR)/extracted.csv $(RC_DIR)/guide_lengths.csv $(RC_GRT_DB) $(RC_OTHER_GRT_DB) $(RC_OTHER_EXTRACTED)
+	$(PYTHON) scripts/rc_correlation.py $< --fit $(RC_DIR)/fit_rc.tcl --run '$(RC_RUN)' --kit-rc $(KIT_RC)
+	echo 'source $(KIT_RC)' > $(RC_DIR)/kit_rc.tcl
+	$(call rc_trials,kit fit)
 	$(PYTHON) scripts/rc_correlation.py $< --fit flow/layer_rc.tcl --run '$(RC_RUN)' --kit-rc $(KIT_RC) \
-	  --trials $(RC_DIR)/kit/paths.csv $(RC_DIR)/fit/paths.csv
+	  --trials $(foreach route,$(RC_ROUTES),$(lastword $(subst $(comma), ,$(route)))/kit/paths.csv \
+	  $(lastword $(subst $(comma), ,$(route)))/fit/paths.csv) | tee $(RC_DIR)/fit_steps.txt
+	cp flow/layer_rc.tcl $(RC_DIR)/chosen_rc.tcl
+	$(call rc_trials,chosen)
+	for route in $(RC_ROUTES); do \
+	  $(PYTHON) scripts/rc_correlation.py $${route##*,}/chosen/paths.csv --report $${route##*,}/chosen/summary.txt \
+	    || true; \
+	done
 
 stage-margins: $(BUILD)/8_final.odb
 	$(PYTHON) scripts/stage_margins.py --reports $(BUILD)/reports --signoff build/signoff/vpt/report.json \

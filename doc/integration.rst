@@ -217,20 +217,19 @@ FF took hold buffers inside the block, counted here by the pin that each chain o
 
 .. include:: tables/hold_buffers.rst
 
-Each row counts the buffers of a chain back from the pin that the chain ends on, and the last row
-counts each cell that the stage added once. The rows don't add up to the last row (8,968 against
-8,963 at the clock tree, 4,520 against 4,867 at global route in R20). The counting script allows
-two causes, since a buffer shared by two chains counts in both and a cell that drives only an
-output port counts in none, but we have not measured the share of each.
+Each hold buffer is counted once, by the first pin past its chain of hold buffers, and a stage
+counts only the buffers that its hold repairs added and that still stand at its end, so the rows
+add up to the totals. The tables of release 1.0 counted otherwise, and their rows did not add up.
 
 A neighbour that guarantees more than 0 would let a later layout save port-data buffers, once the
 minimum delay in ``constraints/func.sdc`` says so.
 
-The block's own hold slack at the fast corner is small, +1.1 ps in sign-off run S7 on paths inside
-the block. The layout keeps no hold margin for a chip-level analysis that times the block flat
-with its neighbours, where clock arrivals and parasitics at the block's edge can differ from the
-block's own. Such an analysis should check hold inside the block again, and a chip that needs a
-margin there would need the block's ECO stage run with that margin at FF.
+The block keeps a hold margin for a chip-level analysis that times it flat with its neighbours,
+where clock arrivals and parasitics at the block's edge can differ from the block's own, and where
+hold inside a block has read 4 to 6 ps worse than the block alone. The ECO stage repairs hold at FF
+to 7 ps in both modes, which sign-off reads as HOLD_FIGURE. The SRAMs' inputs, whose timing view is
+typical only and derated by 10%, get the same margin. Such an analysis should still check hold
+inside the block again.
 
 Power
 =====

@@ -63,9 +63,9 @@ $(DOC_TABLES)/clocks.rst: $(foreach corner,$(TABLE_CORNERS),$(TABLE_WORK)/clock_
 
 # stage reports and scan chains of the layout
 $(DOC_TABLES)/hold_buffers.rst: $(TABLE_REPORTS)/5_cts_hold_buffers.txt $(TABLE_REPORTS)/6_grt_hold_buffers.txt \
-  scripts/figure_tables.py FORCE
+  $(TABLE_REPORTS)/9_eco_hold_buffers.txt scripts/figure_tables.py FORCE
 	$(PYTHON) scripts/figure_tables.py --run $(TABLE_RUN) --out $@ hold --stage "clock tree" --stage "global route" \
-	  $(filter %.txt,$^)
+	  --stage ECO $(filter %.txt,$^)
 
 $(DOC_TABLES)/scan.rst: $(TABLE_CHAINS) scripts/figure_tables.py FORCE
 	$(PYTHON) scripts/figure_tables.py --run $(TABLE_RUN) --out $@ scan $(TABLE_CHAINS)

@@ -185,9 +185,8 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # Hold
 # Both modes are repaired at once, and the repair keeps setup in both. The buffers are counted by the
 # kind of pin that they serve, since the SRAMs' 50 ps of hold at every input is one of their causes.
-set before [instance_names]
-repair_timing -hold -hold_margin $cts_hold_margin
-write_hold_report $report_dir/5_cts_hold_buffers.txt $before
+repair_hold $cts_hold_margin
+write_hold_report $report_dir/5_cts_hold_buffers.txt
 
 # legal placement
 detailed_placement

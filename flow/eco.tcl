@@ -33,7 +33,8 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
+write_hold_report $report_dir/9_eco_hold_buffers.txt
 
 set changed {}
 set unchanged {}
@@ -72,8 +73,15 @@ foreach net [dict values $touched] {
   }
 }
 global_route -end_incremental
+# A call that stops with violations left goes on from its own wires, as in the routing stage.
 file delete $report_dir/9_eco_drc.rpt
 detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+set markers [count_markers $report_dir/9_eco_drc.rpt]
+for {set call 2} {$markers && $call <= $route_calls} {incr call} {
+  puts "detailed route call $call, from $markers violations"
+  detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
+  set markers [count_markers $report_dir/9_eco_drc.rpt]
+}
 
 # Fill
 filler_placement $filler_cells

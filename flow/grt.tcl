@@ -31,11 +31,10 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Hold is repaired ahead of setup. A setup repair that reached +2 ps was taken back whole because
 # it cost hold slack at ends that already missed hold on these wires.
-set before [instance_names]
-repair_timing -hold -hold_margin $grt_hold_margin
+repair_hold $grt_hold_margin
 repair_timing -setup -setup_margin $grt_setup_margin
-repair_timing -hold -hold_margin $grt_hold_margin
-write_hold_report $report_dir/6_grt_hold_buffers.txt $before
+repair_hold $grt_hold_margin
+write_hold_report $report_dir/6_grt_hold_buffers.txt
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
 estimate_parasitics -global_routing

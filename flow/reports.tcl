@@ -167,15 +167,6 @@ proc clock_pin_slew {} {
   return [list $worst $worst_pin]
 }
 
-# Names of all instances, to find the cells that a repair adds
-proc instance_names {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set names [$inst getName] 1
-  }
-  return $names
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -198,71 +189,94 @@ proc from_port {net} {
   return [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]}]
 }
 
-# Buffers added since the names were taken, counted by the pin that their chain ends on: an SRAM
-# input, a scan input, the data input of a register fed from a port, or any other.
-proc write_hold_report {file before} {
-  set added {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      dict set added $inst 1
+# Hold buffers that the stage's repairs added and that still stand, each counted once by the pin that
+# its chain of hold buffers ends on (an SRAM input, a scan input, the data input of a register fed
+# from a port, that of any other register, or another gate), so that the rows add up to the total.
+# Each master gets its count and area.
+proc write_hold_report {file} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach name $::hold_added {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set buffers $inst 1
     }
   }
   set counts [dict create sram 0 scan_in 0 port_data 0 register_data 0 other 0]
-  set sram_pins 0
-  foreach inst [dict keys $added] {
-    # Setup repair in the same stage can add gates of other kinds, which are not counted here.
-    if {[$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set loads [lmap iterm [$output getITerms] {
-      if {![$iterm isInputSignal] || [dict exists $added [$iterm getInst]]} {
-        continue
-      }
-      set iterm
-    }]
-    if {![llength $loads]} {
-      continue
-    }
+  set masters {}
+  set areas {}
+  set sram_pins {}
+  dict for {inst _} $buffers {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+    dict incr masters [$master getName]
+    dict set areas [$master getName] $area
 
-    # back along the chain to the net that feeds it
-    set length 0
+    # forward along the chain to the first load that is not a hold buffer
     set current $inst
-    while 1 {
-      incr length
-      set net [[$current findITerm A] getNet]
-      set driver [driver_of $net]
-      if {$driver eq "NULL" || ![dict exists $added [$driver getInst]] ||
-          [[$driver getInst] findITerm A] eq "NULL"} {
+    set load NULL
+    set steps 0
+    while {$load eq "NULL" && [incr steps] < 1000} {
+      set net [[$current findITerm Y] getNet]
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[dict exists $buffers [$iterm getInst]]} {
+          set next [$iterm getInst]
+        } else {
+          set load $iterm
+          break
+        }
+      }
+      if {$load eq "NULL" && ($next eq "NULL" || $next eq $inst)} {
         break
       }
-      set current [$driver getInst]
+      set current $next
     }
+    # the net that feeds the chain
+    set first $inst
+    while 1 {
+      set driver [driver_of [[$first findITerm A] getNet]]
+      if {$driver eq "NULL" || ![dict exists $buffers [$driver getInst]] || [$driver getInst] eq $inst} {
+        break
+      }
+      set first [$driver getInst]
+    }
+    set source [[$first findITerm A] getNet]
 
-    set load [lindex $loads 0]
-    set master [[$load getInst] getMaster]
-    if {[$master isBlock]} {
-      set kind sram
-      incr sram_pins
-    } elseif {[$master isSequential] && [[$load getMTerm] getName] eq "SI"} {
-      set kind scan_in
-    } elseif {[$master isSequential] && [from_port $net]} {
-      set kind port_data
-    } elseif {[$master isSequential]} {
-      set kind register_data
-    } else {
+    if {$load eq "NULL"} {
       set kind other
+    } else {
+      set load_master [[$load getInst] getMaster]
+      if {[$load_master isBlock]} {
+        set kind sram
+        dict set sram_pins [$load getInst]/[[$load getMTerm] getName] 1
+      } elseif {[$load_master isSequential] && [[$load getMTerm] getName] eq "SI"} {
+        set kind scan_in
+      } elseif {[$load_master isSequential] && [from_port $source]} {
+        set kind port_data
+      } elseif {[$load_master isSequential]} {
+        set kind register_data
+      } else {
+        set kind other
+      }
     }
-    dict incr counts $kind $length
+    dict incr counts $kind
   }
   set report [open $file w]
-  puts $report "hold_buffers [dict size $added]"
+  puts $report "hold_buffers [dict size $buffers]"
   dict for {kind count} $counts {
     puts $report "hold_buffers_$kind $count"
   }
-  puts $report "sram_pins_buffered $sram_pins"
+  puts $report "sram_pins_buffered [dict size $sram_pins]"
+  set total_area 0.0
+  foreach name [lsort [dict keys $masters]] {
+    set area [expr {[dict get $masters $name] * [dict get $areas $name]}]
+    set total_area [expr {$total_area + $area}]
+    puts $report "hold_cells $name [dict get $masters $name] [format %.2f $area]"
+  }
+  puts $report "hold_area_um2 [format %.2f $total_area]"
   close $report
 }

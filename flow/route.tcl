@@ -13,9 +13,7 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # Routing
-# A call that stops with violations left goes on from its own wires when called again. On this
-# block the sixth call took a route from 33 violations to 2.
-set route_calls 6
+# A call that stops with violations left goes on from its own wires when called again.
 file delete $report_dir/7_route_drc.rpt
 detailed_route -output_drc $report_dir/7_route_drc.rpt -verbose 1
 set markers [count_markers $report_dir/7_route_drc.rpt]

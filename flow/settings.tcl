@@ -50,20 +50,27 @@ set cts_hold_margin 0
 # stock reserve of a quarter the global route overflows there. M2 keeps some back for access to the
 # cells' pins. The vertical layers stay near 40% used and keep the stock reserve.
 set grt_layer_adjustments {M2 0.15 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
-# Global-route parasitics price each guide with the layer RC, and read 2% pessimistic on the worst
-# paths against the extraction of R18, while the detailed route adds detours on a few crowded nets.
-# The two roughly cancel, so the stage repairs to zero.
-set grt_setup_margin 0
-# Hold after global routing came within 5 ps of the extracted hold, and the few ends that then miss
-# are left to the repair on the routed block, so hold gets no margin.
-set grt_hold_margin 0
+# Global-route parasitics price each guide with the layer RC fitted to the worst paths' nets, and the
+# routed block then read 11.3 ps (R25) and 8.3 ps (R26) under the stage's WNS.
+set grt_setup_margin 10
+# Hold at FF came out 11.1 ps worse on the routed block than at global route on R26, at port
+# registers clocked late in the tree. The stage repairs to a margin of 13 ps, so that
+# the routed block meets hold before the ECO stage, which then mends few ends.
+set grt_hold_margin 13
+
+# detailed routing
+# Calls of the router at most, each going on from the wires of the last. On this block the sixth call
+# took a route from 33 violations to 2.
+set route_calls 6
 
 # power grid, analyzed at the slow corner's supply in V
 set grid_supply 0.63
 
 # engineering change
-# The routed block is timed on its own extraction in every scene. On R18 the flow and sign-off timed
-# the ds_ready path 0.8 ps apart and the worst setup path 2.0 ps apart (the flow lower), and hold at
-# FF 0.4 ps apart, so the repair needs no margin.
-set eco_setup_margin 0
-set eco_hold_margin 0
+# The routed block is timed on its own extraction in every scene, and read setup 1.0 ps (R20) and
+# 0.8 ps (R24) better than sign-off, so setup aims 2 ps.
+set eco_setup_margin 2
+# Hold keeps 5 ps beyond the clocks' hold uncertainty for a chip-level flat analysis, which read hold
+# inside a block 4 to 6 ps worse than the block alone, and for the SRAMs' inputs, whose timing view is
+# typical only. The flow read hold at FF 1.2 ps better than sign-off on R20, so the stage aims 7 ps.
+set eco_hold_margin 7

@@ -38,8 +38,7 @@ foreach corner {ss ff} {
 source $platform/liberty_suppressions.tcl
 
 # wire RC before routing
-# The layer RC comes from a fit to this block's routed nets (make layer-rc), which keeps the kit's
-# values where they time the worst paths closest to the extraction.
+# The layer RC comes from a fit to the extraction of this block's worst paths (make layer-rc).
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] layer_rc.tcl]
 # The tree is routed on M4 and up, so clock nets are estimated as M5 wire, not the platform's mean.
@@ -68,3 +67,43 @@ set clock_cells [read_cell_list clock]
 set hold_cells [read_cell_list hold]
 set tie_cells [read_cell_list tie]
 set filler_cells [read_cell_list filler]
+
+# Hold repair adds buffers from the hold list alone. Every other buffer is barred while it runs, and a
+# listed cell that the platform bars is allowed for that time. The names of the added cells are kept
+# in hold_added for the stage's hold report.
+set hold_added {}
+proc repair_hold {margin} {
+  set barred {}
+  set allowed {}
+  set found 0
+  foreach cell [get_lib_cells *] {
+    set listed [expr {[get_property $cell name] in $::hold_cells}]
+    incr found $listed
+    if {[get_property $cell is_buffer] && !$listed && ![get_property $cell dont_use]} {
+      lappend barred $cell
+    } elseif {$listed && [get_property $cell dont_use]} {
+      lappend allowed $cell
+    }
+  }
+  if {!$found} {
+    error "no cell of the hold list is in the libraries"
+  }
+  set_dont_use $barred
+  if {[llength $allowed]} {
+    unset_dont_use $allowed
+  }
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $margin
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend ::hold_added [$inst getName]
+    }
+  }
+  unset_dont_use $barred
+  if {[llength $allowed]} {
+    set_dont_use $allowed
+  }
+}

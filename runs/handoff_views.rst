@@ -171,6 +171,37 @@ a gate, by up to 6.4 ps in setup at SS (12 ports, worst ``ahb_hrdata[25]``) and 
 (26 ports, worst ``ahb_hwdata[1]``). A pessimistic view is the safe error for the chip, so the
 views stay as written and ``handoff_views`` stays on the pending list with this cause.
 
+Sign-off's timing at the two gates
+----------------------------------
+
+Sign-off's path reports hold only the five worst paths of each group, and neither gate is on any of
+them, nor does the sign-off command report a chosen path. The paths through the two gates were
+therefore timed on S12's layout as sign-off times them: its own library list for each corner, the
+handed-off netlist, sign-off's extraction at that corner and the constraints of the mode, one session
+a mode and corner, with ``report_checks -through`` each gate's output. These sessions match S12's
+worst hold slack at every endpoint that was compared, and its worst setup slack to 0.72 ps.
+
+The gates are ``_101473_`` (``AND5x1``) and ``_094257_`` (``NOR2x1``, which drives the ``AND5x1``'s
+E input), in the D cone of ``u_dirty.u_group.mark_room``. Worst slack through each, in ps:
+
+=====  ======  ============  ============  ===========  ===========
+Mode   Corner  Setup, AND5   Setup, NOR2   Hold, AND5   Hold, NOR2
+=====  ======  ============  ============  ===========  ===========
+func   SS      52.5          52.5          137.8        158.3
+func   TT      157.6         157.6         93.6         107.6
+func   FF      214.3         214.3         67.5         78.0
+shift  SS      4,345.6       4,345.6       137.8        158.3
+shift  TT      4,450.7       4,450.7       93.6         107.6
+shift  FF      4,507.4       4,507.4       67.5         78.0
+=====  ======  ============  ============  ===========  ===========
+
+Every figure is above the 6 ps by which the block's timing can be optimistic at such a gate, so no
+repair follows. Sign-off's rising arc of the ``AND5x1`` at SS is 57.65 ps with its late derate,
+against 58.0 ps at transistor level with the other inputs steady, which suggests that sign-off's
+timer adds little or nothing for inputs that switch together either. That comparison was not made
+at equal slew and load. These figures are from S12's layout and were not taken again on release
+1.1's.
+
 Bad inputs
 ----------
 

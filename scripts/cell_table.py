@@ -20,7 +20,7 @@ PLATFORM_REASONS = {
 }
 LIST_REASONS = {
     "clock": "the tree builder's buffers; the root takes BUFx16f and each SRAM clock buffer BUFx8",
-    "hold": "the smallest plain buffer left, since the kit's HB hold buffers are fractional drives",
+    "hold": "the kit's delay cells, freed for hold repair alone, and BUFx2 for longer wires; at the clock tree of R22 they took half the buffers and half the area of BUFx2 alone (R21)",
     "tie": "constants in the netlist, with the pin that gives them",
     "filler": "fill and decap for every gap after routing, left out of the hand-off netlist",
 }

@@ -25,7 +25,10 @@ EXTRA_DONT_USE = {
 }
 
 CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_{}", "BUFx8_ASAP7_75t_{}", "BUFx12_ASAP7_75t_{}", "BUFx16f_ASAP7_75t_{}"]
-HOLD_BUFFERS = ["BUFx2_ASAP7_75t_{}"]
+# The kit's delay cells, which the platform bars for every other use, and the smallest plain buffer for
+# the longer wires. Hold repair lifts the bar on them while it runs.
+HOLD_BUFFERS = ["HB1xp67_ASAP7_75t_{}", "HB2xp67_ASAP7_75t_{}", "HB3xp67_ASAP7_75t_{}", "HB4xp67_ASAP7_75t_{}",
+                "BUFx2_ASAP7_75t_{}"]
 FILLERS = ["FILLERxp5_ASAP7_75t_{}", "FILLER_ASAP7_75t_{}", "DECAPx1_ASAP7_75t_{}", "DECAPx2_ASAP7_75t_{}",
            "DECAPx4_ASAP7_75t_{}", "DECAPx6_ASAP7_75t_{}", "DECAPx10_ASAP7_75t_{}"]
 

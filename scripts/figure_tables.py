@@ -67,18 +67,41 @@ def scan(args):
 
 
 def hold(args):
-    """Hold buffers that each stage added, by the pin their chain ends on."""
+    """Hold buffers that each stage added and that still stood at its end, by the pin their chain ends
+    on, then by cell with their area."""
     kinds = [("sram", "SRAM inputs"), ("scan_in", "scan inputs"), ("port_data", "data from ports"),
              ("register_data", "data between registers"), ("other", "other ends")]
-    stages = [(name, key_values(path)) for name, path in zip(args.stages, args.inputs)]
+    stages = []
+    for name, path in zip(args.stages, args.inputs):
+        values, cells = {}, {}
+        for line in need(path).read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "hold_cells":
+                cells[fields[1]] = (int(fields[2]), float(fields[3]))
+            elif len(fields) == 2:
+                values[fields[0]] = fields[1]
+            else:
+                sys.exit(f"figure_tables: unread line in {path}: {line}")
+        if "hold_buffers" not in values or "hold_area_um2" not in values:
+            sys.exit(f"figure_tables: {path} has no total or no area")
+        stages.append((name, values, cells))
     rows = []
     for kind, label in kinds:
-        counts = [int(values.get(f"hold_buffers_{kind}", 0)) for name, values in stages]
+        counts = [int(values[f"hold_buffers_{kind}"]) for name, values, cells in stages]
         rows.append([label, *[f"{count:,}" for count in counts], f"{sum(counts):,}"])
-    # A chain of buffers is counted by its length, and the repair step may add cells of other kinds.
-    totals = [int(values.get("hold_buffers", 0)) for name, values in stages]
-    rows.append(["cells the step added", *[f"{count:,}" for count in totals], f"{sum(totals):,}"])
-    header = ["Buffers on", *[name for name, values in stages], "Total"]
+    totals = [int(values["hold_buffers"]) for name, values, cells in stages]
+    for (name, values, cells), total in zip(stages, totals):
+        kind_sum = sum(int(values[f"hold_buffers_{kind}"]) for kind, label in kinds)
+        if kind_sum != total:
+            sys.exit(f"figure_tables: the rows of {name} add up to {kind_sum}, not {total}")
+    rows.append(["hold buffers", *[f"{count:,}" for count in totals], f"{sum(totals):,}"])
+    masters = sorted({master for name, values, cells in stages for master in cells})
+    for master in masters:
+        counts = [cells.get(master, (0, 0.0))[0] for name, values, cells in stages]
+        rows.append([f"``{master}``", *[f"{count:,}" for count in counts], f"{sum(counts):,}"])
+    areas = [float(values["hold_area_um2"]) for name, values, cells in stages]
+    rows.append(["area (um2)", *[f"{area:,.1f}" for area in areas], f"{sum(areas):,.1f}"])
+    header = ["Buffers on", *[name for name, values, cells in stages], "Total"]
     lines = generated(SCRIPT, f"the hold buffer reports of layout {args.run}")
     lines += table(header, rows, right=tuple(header[1:]))
     return lines

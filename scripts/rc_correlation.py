@@ -5,7 +5,6 @@ import argparse
 import csv
 import re
 import sys
-from collections import defaultdict
 from pathlib import Path
 
 import numpy
@@ -33,63 +32,30 @@ def histogram(errors, width=1.0, span=12):
     return lines
 
 
-def routed_lengths(def_file):
-    """Routed length by layer in um and via count by cut layer for each signal net of a DEF."""
-    text = def_file.read_text()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
-    nets = {}
-    for statement in section.split(";")[1:]:
-        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
-        if len(tokens) < 2 or tokens[0] != "-" or "SIGNAL" not in tokens:
-            continue
-        lengths = defaultdict(float)
-        layer, point, index = None, None, 0
-        while index < len(tokens):
-            token = tokens[index]
-            if token in ("ROUTED", "NEW"):
-                layer, point = tokens[index + 1], None
-                index += 2
-                continue
-            if token == "RECT":
-                index = tokens.index(")", index) + 1
-                continue
-            if token == "(" and layer:
-                close = tokens.index(")", index)
-                x, y = tokens[index + 1:index + 3]
-                x = point[0] if x == "*" else float(x)
-                y = point[1] if y == "*" else float(y)
-                if point is not None:
-                    lengths[layer] += (abs(x - point[0]) + abs(y - point[1])) / units
-                point = (x, y)
-                index = close + 1
-                continue
-            via = re.fullmatch(r"VIA(\d)(\d)\w*", token)
-            if via and layer:
-                lengths[f"V{min(via.groups())}"] += 1
-            index += 1
-        nets[tokens[1].replace("\\", "")] = lengths
-    return nets
-
-
 def extracted_rc(spef_file):
-    """Wire capacitance in fF and summed resistance in kohm of each net of a SPEF."""
+    """Wire capacitance in fF and summed resistance in kohm of each net of a SPEF, and the net of
+    each pin."""
     text = spef_file.read_text()
     c_scale = {"PF": 1e3, "FF": 1.0}[re.search(r"\*C_UNIT 1 (\w+)", text).group(1)]
     r_scale = {"OHM": 1e-3, "KOHM": 1.0}[re.search(r"\*R_UNIT 1 (\w+)", text).group(1)]
     names = dict(re.findall(r"^(\*\d+) (\S+)$", text[:text.index("*D_NET")], re.M))
     nets = {}
+    pin_nets = {}
     for block in text.split("*D_NET ")[1:]:
         header, _, rest = block.partition("\n")
         key, total = header.split()[:2]
+        net = names.get(key, key).replace("\\", "")
+        for pin in re.findall(r"^\*[IP] (\S+)", rest[:rest.find("*CAP")], re.M):
+            instance, colon, name = pin.partition(":")
+            pin_nets[(names.get(instance, instance) + (f"/{name}" if colon else "")).replace("\\", "")] = net
         resistance = 0.0
         if "*RES" in rest:
             for line in rest[rest.index("*RES"):rest.index("*END")].splitlines()[1:]:
                 fields = line.split()
                 if len(fields) == 4:
                     resistance += float(fields[3])
-        nets[names.get(key, key).replace("\\", "")] = (c_scale * float(total), r_scale * resistance)
-    return nets
+        nets[net] = (c_scale * float(total), r_scale * resistance)
+    return nets, pin_nets
 
 
 def read_errors(paths):
@@ -109,58 +75,150 @@ def layer_values(tcl):
     return values
 
 
-def fit_layer_rc(folder, run, output, kit=None, trials=None):
-    """Layer and via RC fitted to the extraction of the routed signal nets.
+def guide_lengths(lengths_file):
+    """Rows of guide_lengths.tcl: {net: row} with the lengths and counts as floats."""
+    with lengths_file.open() as stream:
+        return {row.pop("net").replace("\\", ""): {key: float(value) for key, value in row.items()}
+                for row in csv.DictReader(stream)}
 
-    Least squares on each net's routed length by layer gives one fit. With a trial of the global-route
-    estimates on the kit's values and one on that fit, each path's delay is taken as linear in the step
-    from the one to the other, and the written values lie at the step that best matches the extraction."""
-    for name in ["routed.def", "routed.spef"]:
+
+def least_squares(columns, target, names, fallback):
+    """Least squares that keeps the PDK's value for any coefficient the fit drives below zero."""
+    fixed = {}
+    while True:
+        free = [index for index, name in enumerate(names) if name not in fixed]
+        rest = target - sum((columns[:, names.index(name)] * value for name, value in fixed.items()),
+                            numpy.zeros(len(target)))
+        solution = numpy.linalg.lstsq(columns[:, free], rest, rcond=None)[0]
+        negative = [(value, names[index]) for index, value in zip(free, solution) if value < 0]
+        if not negative:
+            values = dict(fixed)
+            values.update({names[index]: value for index, value in zip(free, solution)})
+            return values, sorted(fixed)
+        name = min(negative)[1]
+        fixed[name] = fallback[name]
+
+
+def fit_layer_rc(folder, run, output, kit, trials=None):
+    """Layer and via RC fitted to the extraction of the nets of the compared paths.
+
+    Each net's capacitance is fitted on the length by layer that the global-route estimate charges
+    capacitance for, and its summed resistance, less that of its vias, on the length that it charges
+    resistance for. Those lengths come from the estimate itself (guide_lengths.tcl), since it charges
+    neither the guide boxes nor the routed wire. With a trial of the global-route estimates on the
+    PDK's values and one on that fit, each path's delay is taken as linear in the step from the one to
+    the other, and the written values lie at the step, on either side of the PDK's values, that leaves
+    the fewest paths over the path limit and then the smallest worst path error over every route
+    given."""
+    for name in ["guide_lengths.csv", "routed.spef", "extracted.csv"]:
         if not (folder / name).is_file():
             sys.exit(f"rc_correlation: no file {folder / name}")
-    lengths = routed_lengths(folder / "routed.def")
-    extracted = extracted_rc(folder / "routed.spef")
-    names = [name for name in lengths if name in extracted and lengths[name]]
-    layers = sorted({key for name in names for key in lengths[name] if key.startswith("M")})
-    vias = sorted({key for name in names for key in lengths[name] if key.startswith("V")})
-    metal = numpy.array([[lengths[name].get(layer, 0.0) for layer in layers] for name in names])
-    cuts = numpy.array([[lengths[name].get(via, 0.0) for via in vias] for name in names])
-    capacitance = numpy.array([extracted[name][0] for name in names])
-    resistance = numpy.array([extracted[name][1] for name in names])
-    layer_c = numpy.linalg.lstsq(metal, capacitance, rcond=None)[0]
-    layer_rv = numpy.linalg.lstsq(numpy.hstack([metal, cuts]), resistance, rcond=None)[0]
-    fitted = {layer: [layer_rv[index], layer_c[index]] for index, layer in enumerate(layers)}
-    fitted.update({via: [layer_rv[len(layers) + index], 0.0] for index, via in enumerate(vias)})
+    lengths = guide_lengths(folder / "guide_lengths.csv")
+    extracted, pin_nets = extracted_rc(folder / "routed.spef")
+
+    # Only the nets of the compared paths are fitted. They carry the check, and on R20 the estimate
+    # charged them 4.8% more capacitance than their extraction, against 1.2% less over all nets.
+    with (folder / "extracted.csv").open() as stream:
+        path_nets = {pin_nets[pin] for row in csv.DictReader(stream) for pin in row["pins"].split()
+                     if pin in pin_nets}
+    if not path_nets:
+        sys.exit(f"rc_correlation: no net of the paths of {folder / 'extracted.csv'} in the SPEF")
+    kit_values = layer_values(kit)
+    layers = [key for key in next(iter(lengths.values())) if re.fullmatch(r"M\d+", key)]
+    vias = [key for key in next(iter(lengths.values())) if re.fullmatch(r"V\d+", key)]
+    missing = [name for name in layers + vias if name not in kit_values]
+    if missing:
+        sys.exit(f"rc_correlation: the PDK's RC has no value for {' '.join(missing)}")
+
+    # The lengths must rebuild the estimate on the PDK's values, or they are not what it charges.
+    names = list(lengths)
+    metal = numpy.array([[lengths[name][layer] for layer in layers] for name in names])
+    metal_r = numpy.array([[lengths[name][f"{layer}_r"] for layer in layers] for name in names])
+    cuts = numpy.array([[lengths[name][via] for via in vias] for name in names])
+    rebuilt_c = metal @ numpy.array([kit_values[layer][1] for layer in layers])
+    rebuilt_r = metal_r @ numpy.array([kit_values[layer][0] for layer in layers]) \
+        + cuts @ numpy.array([kit_values[via][0] for via in vias])
+    estimated_c = numpy.array([lengths[name]["wire_c_ff"] for name in names])
+    estimated_r = numpy.array([lengths[name]["resistance_kohm"] for name in names])
+    off = numpy.sum(numpy.abs(rebuilt_c - estimated_c) > 0.01 + 0.01 * estimated_c) \
+        + numpy.sum(numpy.abs(rebuilt_r - estimated_r) > 0.02 + 0.01 * estimated_r)
+    if off:
+        sys.exit(f"rc_correlation: the guide lengths rebuild the estimate of {off} nets more than 1% off")
+
+    # Layers without length on any net keep the PDK's values.
+    used = [index for index, layer in enumerate(layers) if metal[:, index].sum() > 0]
+    layers = [layers[index] for index in used]
+    fitted_nets = [index for index, name in enumerate(names)
+                   if name in path_nets and name in extracted and metal[index, used].sum() > 0]
+    capacitance = numpy.array([extracted[names[index]][0] for index in fitted_nets])
+    resistance = numpy.array([extracted[names[index]][1] for index in fitted_nets])
+    metal, metal_r, cuts = metal[fitted_nets][:, used], metal_r[fitted_nets][:, used], cuts[fitted_nets]
+    fallback_c = {layer: kit_values[layer][1] for layer in layers}
+    fallback_r = {layer: kit_values[layer][0] for layer in layers}
+    layer_c, kept_c = least_squares(metal, capacitance, layers, fallback_c)
+    # The vias keep the PDK's values. The upper cut layers' counts rise and fall together in stacks,
+    # so a free fit trades one against another (V4 +109% and V5 -96% on R20) and gains little.
+    via_r = numpy.array([kit_values[via][0] for via in vias])
+    layer_r, kept_r = least_squares(metal_r, resistance - cuts @ via_r, layers, fallback_r)
+    fitted = {layer: [layer_r[layer], layer_c[layer]] for layer in layers}
+    fitted.update({via: [kit_values[via][0], 0.0] for via in vias})
+    print(f"estimate against extraction over {len(fitted_nets)} nets: capacitance "
+          f"{100 * (sum(estimated_c[fitted_nets]) / capacitance.sum() - 1):+.1f}%, summed resistance "
+          f"{100 * (sum(estimated_r[fitted_nets]) / resistance.sum() - 1):+.1f}%")
+    for name in layers + vias:
+        kit_r, kit_c = kit_values[name][0], kit_values[name][1] if name in layers else 0.0
+        c_text = f"  C {fitted[name][1]:.4e} ({100 * (fitted[name][1] / kit_c - 1):+.0f}%)" \
+            if name in layers else ""
+        note = "".join(f"  {kind} kept at the PDK's value" for kind, held in [("R", kept_r), ("C", kept_c)]
+                       if name in held)
+        print(f"  {name}  R {fitted[name][0]:.4e} ({100 * (fitted[name][0] / kit_r - 1):+.0f}%){c_text}{note}")
 
     share = 1.0
     if trials:
-        if not kit:
-            sys.exit("rc_correlation: a trial needs the kit's RC")
-        kit_values = layer_values(kit)
-        missing = [name for name in fitted if name not in kit_values]
-        if missing:
-            sys.exit(f"rc_correlation: the kit's RC has no value for {' '.join(missing)}")
-        low, high = read_errors(trials[0]), read_errors(trials[1])
-        pairs = [(low[key][0], low[key][1], high[key][1]) for key in low if key in high]
-        if len(pairs) < PATH_COUNT:
-            sys.exit(f"rc_correlation: {len(pairs)} paths common to both trials, {PATH_COUNT} wanted")
-        steps = [step / 100 for step in range(0, 151)]
-        share = min(steps, key=lambda step: sum(abs(before + step * (after - before) - real) / real
-                                                for real, before, after in pairs))
+        # one pair of trials a route: the PDK's values, then the fit
+        real, before, after = [], [], []
+        for low_file, high_file in zip(trials[::2], trials[1::2]):
+            low, high = read_errors(low_file), read_errors(high_file)
+            pairs = [(low[key][0], low[key][1], high[key][1]) for key in low if key in high]
+            if len(pairs) < PATH_COUNT:
+                sys.exit(f"rc_correlation: {len(pairs)} paths common to {low_file} and {high_file}, "
+                         f"{PATH_COUNT} wanted")
+            for values, pair in zip([real, before, after], zip(*pairs)):
+                values.extend(pair)
+        real, before, after = numpy.array(real), numpy.array(before), numpy.array(after)
+        table = []
+        for step in [step / 100 for step in range(-100, 201)]:
+            errors = 100 * (before + step * (after - before) - real) / real
+            worst = errors[numpy.argmax(numpy.abs(errors))]
+            table.append((int(numpy.sum(numpy.abs(errors) > PATH_LIMIT_PCT)), abs(worst),
+                          numpy.mean(numpy.abs(errors)), step, numpy.mean(errors), worst))
+        # The mean absolute error sits far inside its limit at every step near the fit, so the step
+        # that leaves the widest margin to the path limit is taken. On R20 alone that step (1.45)
+        # followed one path of that route and left three paths of the route made with it beyond
+        # -10%, so the trials of a second route join the choice where there is one.
+        share = min(table)[3]
+        print(f"step   mean error  mean abs error  paths over 10%  worst path (interpolated), "
+              f"{len(real)} paths of {len(trials) // 2} routes")
+        for over, _, mean_abs, step, mean, worst in table:
+            if round(100 * step) % 25 == 0 or step == share:
+                print(f"{step:+5.2f}  {mean:+9.2f}%  {mean_abs:12.2f}%  {over:14d}  {worst:+8.2f}%"
+                      f"{'  chosen' if step == share else ''}")
         fitted = {name: [kit_values[name][index] + share * (value[index] - kit_values[name][index])
                          for index in range(2)] for name, value in fitted.items()}
 
     lines = [
         f"# Generated by scripts/rc_correlation.py from the extraction of {run}",
-        f"# layer RC in kohm and fF per um and kohm per cut, {share:.2f} of the way from the kit's values to a",
-        "# least-squares fit to the routed signal nets",
+        f"# layer RC in kohm and fF per um and kohm per cut, at step {share:.2f} from the PDK's values (0) to",
+        "# a least-squares fit (1) of the worst paths' nets on the lengths that the global-route estimate",
+        "# charges them",
     ]
     for layer in layers:
         lines.append(f"set_layer_rc -layer {layer} -resistance {fitted[layer][0]:.5e} -capacitance {fitted[layer][1]:.5e}")
     for via in vias:
         lines.append(f"set_layer_rc -via {via} -resistance {fitted[via][0]:.5e}")
     output.write_text("\n".join(lines) + "\n")
-    print(f"layer RC {share:.2f} of the way from the kit's values to the fit of {len(names)} nets; written to {output}")
+    print(f"layer RC at step {share:.2f} from the PDK's values to the fit of {len(fitted_nets)} path nets; "
+          f"written to {output}")
 
 
 def main():
@@ -168,13 +226,17 @@ def main():
     parser.add_argument("paths", type=Path, help="paths.csv of rc_correlation.tcl")
     parser.add_argument("--report", type=Path, help="file for the summary")
     parser.add_argument("--fit", type=Path, metavar="TCL", help="write layer RC fitted to the extraction")
-    parser.add_argument("--kit-rc", type=Path, help="the kit's set_layer_rc file")
-    parser.add_argument("--trials", type=Path, nargs=2, metavar=("KIT", "FIT"),
-                        help="paths.csv of runs on the kit's values and on the least-squares fit")
+    parser.add_argument("--kit-rc", type=Path, help="the PDK's set_layer_rc file, which the fit needs")
+    parser.add_argument("--trials", type=Path, nargs="+", metavar="PATHS",
+                        help="paths.csv of runs on the PDK's values and on the least-squares fit, a pair a route")
     parser.add_argument("--run", default="the routed block", help="layout named in the fitted file")
     args = parser.parse_args()
 
     if args.fit:
+        if not args.kit_rc:
+            sys.exit("rc_correlation: a fit needs the PDK's RC (--kit-rc)")
+        if args.trials and len(args.trials) % 2:
+            sys.exit("rc_correlation: trials come in pairs, the PDK's values and the fit")
         fit_layer_rc(args.paths.parent, args.run, args.fit, args.kit_rc, args.trials)
         return
 

@@ -1,0 +1,156 @@
+R21 to R27: the layouts of release 1.1
+======================================
+
+Release 1.1 changes no function. Its layouts apply the hold list to every hold repair, keep a hold
+margin at FF for a chip-level analysis, and time the stages before routing on a layer RC fitted to
+what the global-route estimate charges. Each run below was built by ``make eco`` (or a stage of it)
+from the working tree of the commit that follows it, with the thread counts of the flow.
+
+===  ================================================  ==========  =============================================
+run  change against the run before                     stage       outcome
+===  ================================================  ==========  =============================================
+R21  hold list applied as it stood (``BUFx2``),        global rt.  11,562 and 6,490 hold buffers (1,316 um2) at
+     hold margins 7 ps at global route and ECO                     the clock tree and global route; stopped
+R22  hold list of the delay cells ``HB1xp67`` to       ECO         5,689 and 6,043 buffers (787 um2); the ECO
+     ``HB4xp67`` and ``BUFx2``                                     added 1,545 and its one router call left 33
+                                                                   violations
+R23  layer RC at step 1.45 of the new fit, on R20's    ECO         router left 111 violations; three paths past
+     flow                                                          -10% in the correlation
+R24  R22 with a global-route hold margin of 10 ps and  ECO         clean; setup +13.2 ps, hold at FF +8.4 ps
+     the router called again after the ECO
+R25  layer RC at step 1.17, on R20's flow              ECO         clean; correlation passes (1.73%, none over
+                                                                   10%); setup +6.6 ps after the ECO
+R26  R24 and R25 together                              ECO         clean; setup +12.2 ps and hold +9.3 ps after
+                                                                   the ECO, but -4.0 and -1.1 ps on the routed
+                                                                   block before it
+R27  global-route margins of 10 ps (setup) and 13 ps   ECO         see below
+     (hold), ECO setup margin 2 ps
+===  ================================================  ==========  =============================================
+
+S14 and S15 are sign-off runs on R24 with ``--only slack,electrical`` and ``--only drc``, each in
+its own output folder.
+
+The hold list
+-------------
+
+Until 1.0 the technology set-up read the hold list (``BUFx2``) but no stage passed it to the hold
+repair, which chose ``BUFx2``, ``BUFx4`` and ``BUFx3`` on its own. ``repair_hold`` in
+``flow/tech.tcl`` now bars every buffer outside the list while a hold repair runs. With ``BUFx2``
+alone (R21) the clock tree stage added 11,562 buffers (843 um2), against 8,963 in R20, since a
+``BUFx2`` gives less delay than the ``BUFx4`` that it replaced on the longer chains. The kit's
+delay cells give more delay for their area, and the platform bars them with every other cell whose
+drive is below 1. With ``HB1xp67`` to ``HB4xp67`` and ``BUFx2`` in the list (R22), the clock tree stage added
+5,689 buffers (415 um2) and global route 6,043 (372 um2):
+
+==========================  ==========  ==========  ==========
+Hold buffers                R20         R21         R22
+==========================  ==========  ==========  ==========
+clock tree                  8,963       11,562      5,689
+global route                4,256       6,490       6,043
+area of both (um2)          n/a         1,316       787
+==========================  ==========  ==========  ==========
+
+R20's figures are its hold repairs' own counts (the two stages' logs). R20's stage reports give no
+area. Its ECO netlist has 14,092 cells named as hold buffers over all three stages, 8,763
+``BUFx2``, 5,311 ``BUFx4`` and 18 ``BUFx3``, 1,182 um2 in all.
+
+Sign-off's ``drc`` group passed on R24 with its delay cells (S15, 3 of 3 items, 1,736 s), and
+``electrical`` passed 13 of 13 items (S14).
+
+Hold margin at FF
+-----------------
+
+The ECO stage now repairs hold to 7 ps at FF: 5 ps beyond the hold uncertainty for a chip-level
+flat analysis, as the reason in ``flow/settings.tcl`` says, and 2 ps for the flow reading hold better
+than sign-off (1.2 ps on R20). In R22 the global route stage repaired hold to 7 ps as well. The
+routed block read +6.6 ps at FF, and the ECO stage then added 1,545 buffers for the ends between
+0 and 7 ps. Its router stopped after one call with 33 violations over the east dirty column
+(shorts and spacing on M4 to M6 near x = 208 um).
+
+R24 raised the global-route margin to 10 ps and lets the ECO stage call the router again from its
+own wires, up to the same six calls as the routing stage. The routed block read +4.3 ps at FF, the
+ECO stage added 1,409 buffers (all but two ``HB1xp67``) and routed clean, and its timing read setup
++13.2 ps and hold +8.4 ps at FF. S14 on R24 read setup +12.4 ps at SS and hold +6.2 ps, the worst
+over both modes and every corner, so sign-off kept the 5 ps.
+
+RC correlation, fifth attempt
+-----------------------------
+
+The four earlier attempts fitted the layer RC to each net's routed length, while the estimate before
+routing charges its own lengths. Measured on R20 by pricing one layer at a time
+(``scripts/guide_lengths.tcl``), the estimate charges capacitance on 19% more length than was
+routed and resistance on about the routed length, and these lengths rebuild it to within 6e-5 fF
+and 0.016 kohm on every one of 102,930 nets. The fit now uses those lengths and only the 5,706 nets
+of the 2,000 compared paths, on which the PDK's values read 4.8% high in capacitance and 8.7% high
+in resistance. A first fit on all nets was worse (mean +3.08%, 9 paths over 10%). The step range now
+runs from -1 to 2, below the PDK's values too. Steps below 0 only made the paths more pessimistic
+(at -1, 4 paths over 10%, worst +16.75%, by the linear model).
+
+Trials on R20's route (each a real trial of the global-route estimates):
+
+=============  ========  ========  ===========  =================
+Step           Mean      Mean abs  Over 10%     Worst
+=============  ========  ========  ===========  =================
+0 (PDK)        +1.90%    2.10%     1            +13.50%
+1.00 (fit)     +1.39%    1.66%     1            +10.26%
+1.17           +1.30%    1.60%     0            +9.70%
+1.45           +1.16%    1.50%     0            +8.81%
+=============  ========  ========  ===========  =================
+
+Chosen on R20 alone, the widest-margin step was 1.45. R23, built with it, was routed with 111
+violations, and on its extraction (taken with the faults allowed) three paths fell past -10%
+(worst -12.0%): long buffered nets in ``u_dirty.u_scan`` and ``u_pipe`` extracted 15 to 27% above
+their estimate. With the trials of both routes, only steps from 1.10 to 1.20 keep every path
+within 10% on both, and the generator writes 1.17. R25, built on it from R20's flow, routed clean
+and passed the correlation: mean +1.50%, mean absolute 1.73%, worst -9.76%
+(``l2_req_addr[8]``, 113.8 ps extracted and 102.7 ps estimated), none over 10%. Its setup after the
+ECO was +6.6 ps against R20's +12.4 ps, and global route read 11.3 ps above the routed WNS, where
+R20's read 1.0 ps below it.
+
+The margin is thin. On any one route the errors span about 17 points of the 20-point window. Long
+top-layer wires in open space, such as ``rq_valid[4]``'s, want less capacitance per um, and the
+buffered nets in the crowded dirty-scan area, which extract at up to 0.23 fF per routed um, want
+more. No one value per layer follows both.
+
+R26: both together
+------------------
+
+R26 joins R24 and R25. After the ECO it read setup +12.2 ps and hold +9.3 ps at FF with a clean
+route, but the routed block before the ECO read setup -4.0 ps (one end) and hold -1.1 ps at FF.
+Global route had read +4.3 ps and +10.0 ps. The hold ends are port registers: ``rq_x[103]`` into
+``u_pipe.g_front[4].u_lane.u_s0.q[166]``, whose clock arrives at 204.5 ps against the mean of
+171.6 ps from which the port's delay counts, so the routed block lost 11.1 ps of hold there against
+global route. R27 raises the global-route margins to 10 ps for setup and 13 ps for hold, so that
+the routed block meets both before the ECO, and the ECO's setup margin to 2 ps, since the flow read
+setup 1.0 ps (R20) and 0.8 ps (R24) better than sign-off.
+
+Where the hold between registers comes from
+-------------------------------------------
+
+R20's hold repairs added 6,216 buffers on data between registers (with the count that adds up,
+below). Their ends were timed at FF on R20's clock tree and global-route databases with placement
+parasitics. Nearly all run between successive stages of the lane pipelines in ``u_pipe``, each stage
+behind its own clock gate: at the clock tree stage both registers sit behind clock gates in 2,623
+of 2,626 paths, always two different gates. The largest pairs are ``u_coalesce`` stage 4 to
+stage 5 (518 ends) and stage 5 to stage 6 (405), and the four front stages (320 to 374 ends each).
+The capture clock arrives a median 9.6 ps after the launch clock (6 to 14 ps for the middle 80%).
+The clock derates add about 18 ps, and the common path gives back only 7.3 ps, because the two
+gates' branches part about 70 ps from the root. The hold check thus sees about 20 ps of skew plus
+the 8 ps of uncertainty on paths that go straight from one flop to the next. All are core clock to
+core clock, and none involves the fabric clock or the SRAM leaf buffers. A next release can work at
+that cause by clocking successive stages' gates from one branch.
+
+The old hold buffer count
+-------------------------
+
+The 1.0 table's rows did not add up to its totals (8,968 against 8,963 at the clock tree, 4,520
+against 4,867 at global route). The count was run again on R20's databases and reproduced both
+reports byte for byte. At the clock tree, the 5 extra are buffers shared by two chains and counted
+in both. At global route the names were taken before the setup repair that runs between the two
+hold repairs, so the total held that repair's 611 rebuilt gates: 365 of them fell in no row, and
+the rows counted 18 cells twice. A cell driving only an output port, the second cause that the
+notes named, accounted for none. R20's hold repairs thus added 8,963 and 4,256 buffers, 13,219 in
+all, not 13,830. The stages now take the names around each hold repair alone and count each buffer
+once, by the first load past its chain, so the rows add up by construction. Run on R20's databases,
+that count gives 597, 637, 4,313, 2,880 and 536 at the clock tree and 243, 250, 137, 3,336 and 290 at
+global route (SRAM inputs, scan inputs, data from ports, data between registers, other ends).
