@@ -23,8 +23,9 @@ R25  layer RC at step 1.17, on R20's flow              ECO         clean; correl
 R26  R24 and R25 together                              ECO         clean; setup +12.2 ps and hold +9.3 ps after
                                                                    the ECO, but -4.0 and -1.1 ps on the routed
                                                                    block before it
-R27  global-route margins of 10 ps (setup) and 13 ps   ECO         see below
-     (hold), ECO setup margin 2 ps
+R27  global-route margins of 10 ps (setup) and 13 ps   ECO         clean; routed block setup +15.9 ps and hold
+     (hold), ECO setup margin 2 ps                                 +4.8 ps, after the ECO +15.9 and +8.6 ps;
+                                                                   correlation fails on one path (+10.95%)
 ===  ================================================  ==========  =============================================
 
 S14 and S15 are sign-off runs on R24 with ``--only slack,electrical`` and ``--only drc``, each in
@@ -123,6 +124,41 @@ Global route had read +4.3 ps and +10.0 ps. The hold ends are port registers: ``
 global route. R27 raises the global-route margins to 10 ps for setup and 13 ps for hold, so that
 the routed block meets both before the ECO, and the ECO's setup margin to 2 ps, since the flow read
 setup 1.0 ps (R20) and 0.8 ps (R24) better than sign-off.
+
+R27: the layout of release 1.1
+------------------------------
+
+R27 is commit ``08fc337`` built by ``make eco``. Global route read setup +4.1 ps (14.1 ps as timed,
+less its 10 ps margin) and hold +12.9 ps at FF, with an overflow of 2. The routed block read setup
++15.9 ps and hold +4.8 ps at FF with no router violation, so it meets both before the ECO stage. The
+ECO stage added 1,236 hold buffers (all ``HB1xp67``), routed clean and read setup +15.9 ps and hold
++8.6 ps at FF.
+
+==========================  ===========  ===========  ===========  ===========
+Hold buffers                clock tree   global rt.   ECO          all
+==========================  ===========  ===========  ===========  ===========
+``HB1xp67``                 2,902        6,662        1,236        10,800
+``HB2xp67``                 1,594        850          0            2,444
+``HB3xp67``                 1,313        124          0            1,437
+``HB4xp67``                 697          48           0            745
+``BUFx2``                   16           8            0            24
+``BUFx3``                   0            29           0            29
+buffers                     6,522        7,721        1,236        15,479
+area (um2)                  472.6        469.4        72.1         1,014.1
+==========================  ===========  ===========  ===========  ===========
+
+Against R20's 14,092 hold buffers of 1,182 um2 with no margin, R27 has 15,479 of 1,014 um2 with a
+margin of 7 ps at FF.
+
+The RC correlation on R27's route fails on one path: mean +1.20%, mean absolute 1.49%, worst
++10.95% (``l2_fill_valid`` to ``u_pipe.u_l2_link.beat_waiting[13]``, 182.9 ps extracted and
+202.9 ps estimated). Four of that path's nets carry 16 to 51% more capacitance in the estimate than
+in the extraction (8.2, 4.6, 4.2 and 1.9 fF against 7.1, 3.7, 3.3 and 1.2 fF), while their
+resistance agrees to within 7%. These are the lone wires that want less capacitance per um, the
+opposite end of the spread from the crowded dirty-scan nets. The errors span 17.5 points on R20
+(at the written step), 17.4 on R25, 14.8 on R26 and 18.9 on R27, against a window of 20, so which
+path falls outside changes with the layout, and R27 has one. An estimate that reads the extraction rules instead of the layer RC,
+tried once on R27's global route, read worse: mean +2.13%, mean absolute 2.23%, 2 paths over 10%.
 
 Where the hold between registers comes from
 -------------------------------------------
