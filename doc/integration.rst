@@ -25,15 +25,16 @@ File               Contents
 ``vpt_ff.lib``
 =================  ====================================================================
 
-Each generated table names the layout and sign-off run it comes from. At the time of writing that is
-layout R20, the ECO stage that is handed off, and sign-off run S7, which passed every group it ran.
-The whole sign-off run S12 of release 1.0 rebuilt R20, with every figure equal to the last digit,
-and ended in SIGNOFF PASS. The block is still not counted as signed off, because one path of the RC correlation
-misses the specification's target.
+Each generated table names the layout and sign-off run it comes from. The tables of hold buffers,
+cells and the RC correlation come from layout R27, the ECO stage of release 1.1. The others come from
+layout R20 and sign-off run S7 of release 1.0, since the whole run S16 on R27 had not finished when
+release 1.1 was landed. The hand-off's pins, outline and macros are the same in both. The block is
+still not counted as signed off, because one path of the RC correlation misses the specification's
+target.
 
 The timing views agree with the routed block within 0.7 ps at every port but two. At ``tw_ready``
-and ``ahb_hresetn`` their setup arcs ask up to 9.2 ps more than the block needs, which errs on the
-safe side for the chip. The cause is given in the run record Checks of the hand-off views on layout
+and ``ahb_hresetn`` their setup arcs ask up to 14.1 ps more than the block needs on R27 (9.2 ps on
+R20), which errs on the safe side for the chip. The cause is given in the run record Checks of the hand-off views on layout
 R18, under Cause of the two pessimistic ports. ``core_rst_n`` carries clocked setup and hold arcs
 in the views, and the chip must treat it as asynchronous at the block's pin.
 
@@ -227,7 +228,8 @@ minimum delay in ``constraints/func.sdc`` says so.
 The block keeps a hold margin for a chip-level analysis that times it flat with its neighbours,
 where clock arrivals and parasitics at the block's edge can differ from the block's own, and where
 hold inside a block has read 4 to 6 ps worse than the block alone. The ECO stage repairs hold at FF
-to 7 ps in both modes, which sign-off reads as HOLD_FIGURE. The SRAMs' inputs, whose timing view is
+to 7 ps in both modes. Sign-off run S16 read +6.3 ps at FF in both modes on R27, the layout of
+release 1.1, so the flow read hold 2.3 ps better than sign-off there. The SRAMs' inputs, whose timing view is
 typical only and derated by 10%, get the same margin. Such an analysis should still check hold
 inside the block again.
 

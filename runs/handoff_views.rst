@@ -182,25 +182,35 @@ a mode and corner, with ``report_checks -through`` each gate's output. These ses
 worst hold slack at every endpoint that was compared, and its worst setup slack to 0.72 ps.
 
 The gates are ``_101473_`` (``AND5x1``) and ``_094257_`` (``NOR2x1``, which drives the ``AND5x1``'s
-E input), in the D cone of ``u_dirty.u_group.mark_room``. Worst slack through each, in ps:
+E input), in the D cone of ``u_dirty.u_group.mark_room``. Both stand in release 1.1's layout R27
+under the same names, and the same sessions were run again on R27 with the extraction of sign-off
+run S16. Worst slack through each, in ps, S12 then S16:
 
-=====  ======  ============  ============  ===========  ===========
-Mode   Corner  Setup, AND5   Setup, NOR2   Hold, AND5   Hold, NOR2
-=====  ======  ============  ============  ===========  ===========
-func   SS      52.5          52.5          137.8        158.3
-func   TT      157.6         157.6         93.6         107.6
-func   FF      214.3         214.3         67.5         78.0
-shift  SS      4,345.6       4,345.6       137.8        158.3
-shift  TT      4,450.7       4,450.7       93.6         107.6
-shift  FF      4,507.4       4,507.4       67.5         78.0
-=====  ======  ============  ============  ===========  ===========
+=====  ======  =================  =================  =============  =============
+Mode   Corner  Setup, AND5        Setup, NOR2        Hold, AND5     Hold, NOR2
+=====  ======  =================  =================  =============  =============
+func   SS      52.5 / 41.0        52.5 / 41.0        137.8 / 155.7  158.3 / 175.7
+func   TT      157.6 / 148.7      157.6 / 148.7      93.6 / 104.5   107.6 / 118.1
+func   FF      214.3 / 208.8      214.3 / 208.8      67.5 / 76.1    78.0 / 86.4
+shift  SS      4,345.6 / 4,334.1  4,345.6 / 4,334.1  137.8 / 155.7  158.3 / 175.7
+shift  TT      4,450.7 / 4,441.8  4,450.7 / 4,441.8  93.6 / 104.5   107.6 / 118.1
+shift  FF      4,507.4 / 4,501.9  4,507.4 / 4,501.9  67.5 / 76.1    78.0 / 86.4
+=====  ======  =================  =================  =============  =============
 
 Every figure is above the 6 ps by which the block's timing can be optimistic at such a gate, so no
-repair follows. Sign-off's rising arc of the ``AND5x1`` at SS is 57.65 ps with its late derate,
-against 58.0 ps at transistor level with the other inputs steady, which suggests that sign-off's
-timer adds little or nothing for inputs that switch together either. That comparison was not made
-at equal slew and load. These figures are from S12's layout and were not taken again on release
-1.1's.
+repair follows. Every worst path runs from ``tw_ready`` to ``mark_room``. Sign-off's rising arc of
+the ``AND5x1`` at SS on S12's layout is 57.65 ps with its late derate, against 58.0 ps at transistor
+level with the other inputs steady, which suggests that sign-off's timer adds little or nothing for
+inputs that switch together either. That comparison was not made at equal slew and load.
+
+The views on R27
+----------------
+
+``make handoff-checks`` on R27 (a build of commit ``08fc337`` whose ECO DEF is byte for byte S16's)
+passes the abstract against the GDS, the netlist's equivalence and the parasitics, and every port's
+hold arcs within 0.7 ps. The setup arcs are off at the same two ports, further than on S12's layout:
+``tw_ready`` by 14.1, 9.8 and 4.0 ps at SS, TT and FF, and ``ahb_hresetn`` by 8.9 and 5.2 ps at SS
+and TT, all pessimistic. Every other port is within 0.6 ps.
 
 Bad inputs
 ----------

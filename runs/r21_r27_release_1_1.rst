@@ -190,3 +190,66 @@ all, not 13,830. The stages now take the names around each hold repair alone and
 once, by the first load past its chain, so the rows add up by construction. Run on R20's databases,
 that count gives 597, 637, 4,313, 2,880 and 536 at the clock tree and 243, 250, 137, 3,336 and 290 at
 global route (SRAM inputs, scan inputs, data from ports, data between registers, other ends).
+
+S16: the whole run on R27
+-------------------------
+
+S16 is ``make signoff`` at commit ``08fc337`` on a fresh clone with an empty build folder, started at
+20:14. The flow rebuilt R27 in 20 minutes, and its routed DEF and ECO DEF are byte for byte those of
+R27. The sign-off command started at 20:34. By 23:19 it had passed 23 groups, with rebuilt, frozen
+and antenna not applicable::
+
+   PASS  lvs          7 of 7 items passed, 562 s
+   PASS  equiv        6 of 6 items passed, 870 s
+   PASS  coverage     3 of 3 items passed, 1192 s
+   PASS  electrical   13 of 13 items passed, 1376 s
+   PASS  slack        36 of 36 items passed, 1381 s
+   PASS  bench        16 of 16 items passed, 2270 s
+   PASS  power        4 of 4 items passed, 2970 s
+   PASS  ir           2 of 2 items passed, 3551 s
+   PASS  routing      6 of 6 items passed, 3647 s
+   PASS  gatesim      24 of 24 items passed, 4432 s
+   PASS  drc          3 of 3 items passed, 5330 s
+   PASS  mutants      2 of 2 items passed, 5677 s
+
+(lock, size, structure, placement, design, grid, crossings, rtl, parasitics, corners and macros
+passed too.) The timing audit behind exceptions, clocks, constrained and sdc was then in its second
+pass: 2,482 of 4,081 ports in the functional mode, at about 22 ports a minute, and 825 of 4,084 in
+the shift mode, at about 21 a minute (2.9 s a search, as in S12). The shift mode thus needed about
+two and a half hours more, past the time at which release 1.1 was landed, so S16 gave no verdict,
+``--record`` did not rewrite ``runs/signoff.csv``, and the release run was not started.
+
+Sign-off's worst slack by mode and corner, read from the endpoint tables of S16's slack group (the
+same tables gave S12's figures to the last digit), in ps:
+
+=====  =========  =========  =========  =========  =========  =========
+Mode   Setup SS   Setup TT   Setup FF   Hold SS    Hold TT    Hold FF
+=====  =========  =========  =========  =========  =========  =========
+func   +19.6      +100.5     +145.2     +32.6      +19.5      +6.3
+shift  +462.5     +543.4     +587.1     +32.6      +19.5      +6.3
+=====  =========  =========  =========  =========  =========  =========
+
+Hold at FF keeps 6.3 ps beyond the uncertainty, above the 5 ps that release 1.1 aims for, while the
+ECO stage had read 8.6 ps, so the flow read hold 2.3 ps better than sign-off here. Setup at SS is
++19.6 ps against S12's +11.4 ps. The drop is 1.91% on VDD and 2.29% on VSS, as in S12.
+
+The project's own checks beside S16::
+
+   scan_shift: all 17 chains shift at their length and polarity
+   four_state: no control output unknown after either reset (RTL and gates)
+   Vt share                    cells 104008, vt_LVT 103981 100.0%, vt_SLVT 0 0.0%
+   floorplan check             0 checks failed (die 246.94 x 154.44 um, utilization 60.0%, 67.2% with taps)
+   constraints, func and shift PASS
+   early sign-off, final DEF   SIGNOFF PARTIAL, exceptions, constrained and sdc passed in 16 minutes
+   rc_correlation: FAIL        mean absolute error 1.49%, worst +10.95% (l2_fill_valid to beat_waiting[13])
+
+The stage margins run after the sign-off command and were not reached. Against the slack group's
++19.6 ps, placement, the clock tree and global route read +17.9, +2.0 and +4.1 ps, within the 20 ps
+of the plan.
+
+A dry run of CI on a clean clone of commit ``62823a6`` (``08fc337`` and R27's record) passed its 14
+steps in 1,393 s beside S16's flow, and its routed DEF is byte for byte S16's.
+
+Not run: S16's verdict, the clocks group (which only the whole run's audit gives; the early run
+leaves it out), ``make stage-margins``, the release run, and the generated tables of power, clocks,
+margins and pins, which need S16's report.

@@ -37,6 +37,16 @@ S7      sign-off    5      +11.4      0.0       +1.1       n/a       0      73,7
 S8      sign-off    5      n/a        n/a       n/a        n/a       0      n/a                      n/a
 S12     sign-off    5      +11.4      0.0       +1.1       n/a       0      73,846 / 101,806         n/a
 S13     release     5      +11.4      0.0       +1.1       n/a       0      73,846 / 101,806         n/a
+R21     global rt.  5      +13.3      0.0       +8.4       6         n/a    74,006 / 114,239         n/a
+R22     det. route  5      +13.1      0.0       +6.6       9         33e    74,006 / 107,824         n/a
+R23     det. route  5      n/a        n/a       n/a        n/a       111    74,006 / n/a             n/a
+R24     ECO         5      +13.2      0.0       +8.4       12        0      74,006 / 107,804         n/a
+S14     sign-off    5      +12.4      0.0       +6.2       n/a       n/a    n/a                      n/a
+S15     sign-off    5      n/a        n/a       n/a        n/a       0      n/a                      n/a
+R25     ECO         5      +6.6       n/a       +7.1       2         0      74,006 / n/a             n/a
+R26     ECO         5      +12.2      0.0       +9.3       6         0      74,006 / 109,339         n/a
+R27     ECO         5      +15.9      0.0       +8.6       2         0      74,006 / 110,854         n/a
+S16     sign-off    5      +19.6      0.0       +6.3       n/a       0      n/a / 104,008            n/a
 ======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
@@ -60,10 +70,18 @@ S8 was ``make signoff`` on a clean checkout and ended without a verdict when the
 down, after 23 groups had passed. S12 is the first whole run from ``make signoff`` on a clean
 checkout to end, and S13 the release run on the same build. Their layout is R20 rebuilt.
 
+R21 to R27 are the layouts of release 1.1. R21 stopped after global routing, R22's figures are
+its routed block's, and e marks the violations that its ECO stage's router left. R23 and R25 were
+built from R20's flow with two steps of the new layer RC, and R23's router left 111 violations.
+S14 ran the slack and electrical groups on R24, and S15 its drc group. S16 is ``make signoff`` on a
+clean checkout of release 1.1, whose layout is R27 rebuilt. Its timing audit was still running when
+release 1.1 was landed, so it has no verdict. Its slack is from its slack group, and its cell
+count is that of the netlist handed off.
+
 Records:
 ``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,
 ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06),
 ``r07_placed_timing.rst`` (R07), ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1) and
 ``handoff_views.rst`` (the checks of the hand-off views on R18, and the cause of their two
 pessimistic ports on S12's layout), ``r18_r19_closure.rst`` (R18 to R20 and S3 to S7),
-``s8_s13_whole_runs.rst`` (S8 to S13) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).
+``s8_s13_whole_runs.rst`` (S8 to S13), ``r21_r27_release_1_1.rst`` (R21 to R27 and S14 to S16) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).

@@ -7,17 +7,22 @@ banks, and sends the quad on with a tiled physical address. Misses fetch their p
 from L2 and wait in a 64-quad replay buffer, every quad that leaves marks its 1 KiB tile in a
 per-page dirty mask, and a dirty scan streams the masks out at the end of a pass. A 1,024-bit
 color write bus passes through in exactly two clocks. The block is built for ASAP7 at 1.4 GHz
-(SS, 0.63 V, 100 C) with 27 SRAM macros. The whole sign-off run S12, made by `make signoff` from
-a clean checkout of release 1.0, ends in SIGNOFF PASS with 28 groups passed. The specification's
-RC correlation target is still missed on one of its 2,000 paths, so the block is not counted as
-signed off, and the hand-off timing views are pessimistic at two ports.
+(SS, 0.63 V, 100 C) with 27 SRAM macros. Release 1.1 (commit `08fc337`, layout R27) keeps 7 ps
+of hold margin at FF for a chip-level analysis, takes its hold buffers from the technology set-up's
+hold list, and times the stages before routing on a layer RC fitted to what the global-route
+estimate charges. Its whole sign-off run S16, made by `make signoff` from a clean checkout, passed
+23 groups, slack in both modes at every corner among them, but its timing audit was still running
+when release 1.1 was landed, so it has no verdict yet. The specification's RC correlation target
+is still missed on one of its 2,000 paths, so `make signoff` fails on that check and the block is
+not counted as signed off, and the hand-off timing views are pessimistic at two ports.
 
-![routed block](runs/vpt_routed.png)
+![layout of release 1.1](runs/vpt_layout.png)
 
-The routed block at five lanes (run R20). The page-entry banks stand in the centre with the replay
-buffer east of them, and the dirty-mask banks stand in two columns against the side strips, with a
-band at mid-height where M2 and M4 cross them. Requests enter north and translated writes leave
-south. The placed block, with the macros easier to see, is in `runs/vpt_placed.png` (run R07).
+The handed-off layout of release 1.1 (run R27), drawn by `make picture`: the standard cells
+coloured by RTL unit and the 27 macros outlined. The page-entry banks (B) stand in the centre with
+the replay files (R) east of them, and the dirty-mask banks (D) stand in two columns against the
+side strips, where the pass-through's cells run. Requests enter north and translated writes leave
+south.
 
 ## Documents
 
@@ -60,90 +65,112 @@ Verilator, KLayout's Python module, rumur for `make model`, and the tools listed
 
 ## Targets and results
 
-Figures from the whole sign-off run S12, which `make signoff` made from a clean checkout of commit
-`6549bfb` (release 1.0, RTL of commit `1c19d1f`), unless a row says otherwise. Its layout is R20
-rebuilt, since the flow's figures and sign-off's slack equal R20's and S7's to the last digit. Run
-names refer to `runs/runs.rst`.
+Figures of release 1.1: layout R27 (commit `08fc337`) and its whole sign-off run S16, which `make
+signoff` made from a clean checkout and whose layout is R27 byte for byte, unless a row says
+otherwise. S16's slack is read from the endpoint tables of its slack group, since the run had not
+written its report when this was landed. Rows from release 1.0 name S12 (layout R20). Run names
+refer to `runs/runs.rst`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup WNS, func, SS / TT / FF at 714 ps | 0 or better | +11.4 / +96.1 / +141.2 ps | S12 slack |
-| setup WNS, shift, SS / TT / FF at 10 ns | 0 or better | +474.9 / +552.1 / +593.1 ps | S12 slack |
-| hold WNS, both modes, SS / TT / FF | 0 or better | +25.5 / +12.1 / +1.1 ps | S12 slack |
-| electrical (slew, capacitance, fanout) | the PDK's and the SDC's limits | pass | S12 electrical |
-| constraints (constrained, clocks, sdc, exceptions) | pass | pass (exceptions 3, clocks 16, constrained 19, sdc 21 items) | S12 |
-| hit throughput | 100 quads per 100 lane-clocks | 100 | S12 bench |
-| hit latency | at most 10 clocks | 10 | S12 bench |
-| streaming page after its fill | at least 80 | 91 | S12 bench |
-| RTL coverage, mutants | sign-off's bars | 99.7% of lines, 99.2% of branches, 93% of mutants (100% in control) | S12 coverage and mutants |
+| setup WNS, func, SS / TT / FF at 714 ps | 0 or better | +19.6 / +100.5 / +145.2 ps | S16 slack |
+| setup WNS, shift, SS / TT / FF at 10 ns | 0 or better | +462.5 / +543.4 / +587.1 ps | S16 slack |
+| hold WNS, both modes, SS / TT / FF | 0 or better | +32.6 / +19.5 / +6.3 ps | S16 slack |
+| electrical (slew, capacitance, fanout) | the PDK's and the SDC's limits | pass | S16 electrical |
+| constraints (constrained, sdc, exceptions) | pass | pass in the early run on the final DEF; S16's own audit not finished | `make signoff-early-final` in S16 |
+| clocks | pass | pass on release 1.0 (S12); not judged on 1.1 | S12 clocks |
+| hit throughput | 100 quads per 100 lane-clocks | 100 | S16 bench |
+| hit latency | at most 10 clocks | 10 | S16 bench |
+| streaming page after its fill | at least 80 | 91 | S16 bench |
+| RTL coverage, mutants | sign-off's bars | pass | S16 coverage and mutants |
 | lanes | 4 to 10, nearest 80,000 placed cells | 5 (82,119 placed cells without taps, R07) | R03 to R07 |
-| synthesized cells | at most 110,000 | 74,164 as sign-off counts | S12 size |
-| cells of the netlist handed off | at most 160,000 | 101,806 (27 macros, 20,448 flops) | `make slvt-share` in S12 |
-| SLVT share | at most 35% of cells | 0% (LVT only) | `make slvt-share` in S12 |
-| macros | 27, fixed, R0 or MY | 27 | S12 macros |
-| outline | 1.6:1, long side east-west, die at most 38,140 um2 | die 246.942 x 154.440 um (38,137.7 um2), core 242.622 x 150.120 um | floorplan check in S12, S12 goals |
-| utilization at floorplan | 60% | 60.0% (67.1% after placement, taps included) | floorplan check in S12 |
-| layers | signals to M7, supply pins on M9 | signals M2 to M7, supply M1, M2 and M5 to M9 | S12 routing |
-| router DRC, DRC, LVS | 0, pass, pass | 0, pass, pass | R20, S12 drc and lvs |
-| static IR drop | 3% per rail | VDD 1.91%, VSS 2.29% | S12 ir |
-| power on the workload (TT) | reported | 330.1 mW | S12 power |
-| RC correlation | mean within 3%, no path over 10% | mean 2.10%, 1 of 2,000 paths over 10% (+13.5%, open) | `make rc-correlation` in S12 |
-| stage margins | each stage within 20 ps of sign-off | placement -3.3, clock tree -9.7, global route -1.3 ps | `make stage-margins` in S12 |
-| hand-off views | each within 2 ps of the block | 2 ports over (up to 9.2 ps pessimistic, open) | `make handoff-checks` on S12's layout |
-| sign-off | SIGNOFF PASS in one whole run | SIGNOFF PASS, 28 passed, none failed | S12 |
-| release bars | nothing open | SIGNOFF FAIL on `record` alone (run order, see Release 1.0) | S13 |
+| cells of the netlist handed off | at most 160,000 | 104,008 (27 macros, 20,448 flops) | `make slvt-share` in S16 |
+| SLVT share | at most 35% of cells | 0% (LVT only) | `make slvt-share` in S16 |
+| macros | 27, fixed, R0 or MY | 27 | S16 macros |
+| outline | 1.6:1, long side east-west, die at most 38,140 um2 | die 246.942 x 154.440 um (38,137.7 um2) | floorplan check in S16 |
+| utilization at floorplan | 60% | 60.0% (67.2% after placement, taps included) | floorplan check in S16 |
+| router DRC, DRC, LVS | 0, pass, pass | 0, pass, pass | R27, S16 drc and lvs |
+| static IR drop | 3% per rail | VDD 1.91%, VSS 2.29% | S16 ir |
+| RC correlation | mean within 3%, no path over 10% | mean 1.49%, 1 of 2,000 paths over 10% (+10.95%, open) | `make rc-correlation` in S16 |
+| stage margins | each stage within 20 ps of sign-off | placement -1.7, clock tree -17.6, global route -15.5 ps against S16's slack | stage summaries of R27; `make stage-margins` not reached |
+| hand-off views | each within 2 ps of the block | 2 ports over (up to 14.1 ps pessimistic, open) | `make handoff-checks` on R27 |
+| sign-off | SIGNOFF PASS in one whole run | 23 groups passed, the timing audit unfinished (S16); SIGNOFF PASS on release 1.0 (S12) | S16, S12 |
+| release bars | nothing open | not run on 1.1 | |
+
+## Release 1.1 against release 1.0
+
+| figure | release 1.0 (R20, S12) | release 1.1 (R27, S16) |
+|---|---|---|
+| hold at FF, both modes | +1.1 ps | +6.3 ps |
+| hold repair's margin at FF | 0 ps | 7 ps in the ECO stage, 13 ps at global route |
+| hold buffers | 14,092: 8,763 `BUFx2`, 5,311 `BUFx4`, 18 `BUFx3` | 15,479: 10,800 `HB1xp67`, 2,444 `HB2xp67`, 1,437 `HB3xp67`, 745 `HB4xp67`, 24 `BUFx2`, 29 `BUFx3` |
+| area of the hold buffers | 1,182 um2 | 1,014 um2 |
+| RC correlation, mean absolute / worst path | 2.10% / +13.5% | 1.49% / +10.95% |
+| setup at SS, func | +11.4 ps | +19.6 ps |
+| cells of the netlist handed off | 101,806 | 104,008 |
+| static drop, VDD / VSS | 1.91% / 2.29% | 1.91% / 2.29% |
+| power on the workload (TT) | 330.1 mW | not reported (S16 unfinished) |
+
+Release 1.0's hold buffers are counted by name in its ECO netlist, and release 1.1's by the stage
+reports, which count the same cells. The records are `runs/r21_r27_release_1_1.rst` (R21 to R27
+and S14 to S16) and `runs/handoff_views.rst`.
 
 ## Status
 
-Sign-off run S12 passed every group in one whole run: slack in both modes at every corner,
-electrical, the clocks, the constraints and their exceptions, DRC, LVS, equivalence, crossings,
-drop, power, the testbench, coverage and mutants among them. `make signoff` still exits non-zero,
-because the project's RC correlation check fails on one path. The scan shift through all 17
-chains, the four-state runs, the SLVT share, the floorplan check, the constraint checks and the
-stage margins passed beside it.
+Release 1.1 takes every hold buffer from the hold list, now the kit's delay cells and `BUFx2`,
+repairs hold at FF to 7 ps for a chip-level flat analysis, and fits the layer RC to what the
+global-route estimate charges. Its whole run S16 passed every group that it finished: slack in both
+modes at every corner, electrical, DRC, LVS, equivalence, crossings, drop, power, the testbench,
+coverage and mutants among them. The timing audit behind `constrained`, `clocks`, `sdc` and
+`exceptions` needed about two and a half hours more when release 1.1 was landed, so S16 has no
+verdict, `runs/signoff.csv` still holds release 1.0's figures, and no release run has been made on
+1.1. The early sign-off run on the final DEF passed `exceptions`, `constrained` and `sdc`, and the
+scan shift through all 17 chains, the four-state runs, the SLVT share, the floorplan check and the
+constraint checks passed beside S16.
 
 What stays open is in `signoff/pending`, with its figure and cause:
 
-- The RC correlation has one of its 2,000 paths over 10% (+13.5%, pessimistic), from `rq_valid[4]`
-  into a clock-gate enable through two nets whose guides carry 15 to 20% more capacitance than their
-  routed wires. Its mean absolute error of 2.10% is within the target. Four attempts (placement
-  estimates, a fitted layer RC, and the PDK's layer RC on two layouts) are recorded in the runs, and
-  the errors run from -4.8% to +13.5%, so no single layer RC brings every path within 10%.
-  `make signoff` fails on this check.
-- The hand-off timing views are pessimistic by up to 9.2 ps at two high-fanout inputs (`tw_ready`
-  and `ahb_hresetn`). Writing a view, the timer counts every input of a gate that the port reaches
-  as switching together, while it counts only inputs on one net when it times the block. Both ports
-  fan out through logic that meets again at an `AND5` and a `NOR2`. Writing the views without that
-  count makes 38 port arcs optimistic, so the views stay pessimistic. A transistor-level run of the
-  `AND5` shows that the layout tool's timing of the block is about 6 ps optimistic at that gate.
-  Sign-off's timer was not checked for the same effect.
-- The routed block before the ECO stage misses hold at FF by 0.7 ps on one scan path, in both
-  modes. The ECO stage repairs it, and sign-off judges the ECO stage's layout (+1.1 ps).
+- The RC correlation has one of its 2,000 paths over 10% on R27 (+10.95%, pessimistic, from
+  `l2_fill_valid` to `u_pipe.u_l2_link.beat_waiting[13]`). Its mean absolute error is 1.49%. The
+  fifth attempt fits the layer RC on the lengths that the estimate charges, and it passed on R25 and
+  R26, but the path errors span 15 to 19 points of the 20-point window on every layout, so which path
+  falls outside changes with the layout. `make signoff` fails on this check.
+- The hand-off timing views are pessimistic at `tw_ready` (14.1, 9.8 and 4.0 ps at SS, TT and FF on
+  R27) and `ahb_hresetn` (8.9 and 5.2 ps). Writing a view, the timer counts every input of a gate
+  that the port reaches as switching together, while it counts only inputs on one net when it times
+  the block. Both ports fan out through logic that meets again at an `AND5` and a `NOR2`. Sign-off's
+  timing of the paths through those two gates leaves at least 41.0 ps of setup and 76.1 ps of hold
+  on R27, well beyond the 6 ps by which the block's own timing can be optimistic there.
 
-The block keeps no hold margin at FF for a chip-level analysis that times it flat with its
-neighbours (see the integration notes, Hold assumption).
+The RTL is frozen at commit `1c19d1f` (see the plan's section on RTL freeze); release 1.1 changed
+only comments in two of its files, and synthesis gives the same netlist byte for byte. A later RTL
+change needs a reason from a report, a review or a failing test, and a change to the architecture
+gets a row in the design review, whose findings CR-1 to CR-13 are all answered.
 
-The RTL is frozen at commit `1c19d1f` (see the plan's section on RTL freeze). A later RTL change
-needs a reason from a report, a review or a failing test, and a change to the architecture gets a
-row in the design review, whose findings CR-1 to CR-13 are all answered.
-
-Dry runs of CI on clean clones of commits `c456110` and `5a3fe69` passed their 14 steps in 1,738 s
-and 1,636 s, and each routed DEF was identical to S12's.
+A dry run of CI on a clean clone of commit `62823a6` passed its 14 steps in 1,393 s, and its routed
+DEF was identical to S16's.
 
 `make signoff` builds the block to the stage handed off and runs the project's own checks beside a
-whole sign-off run with `--record`, then the stage margins. On this machine it took 4 hours 7
-minutes in S12. The timing audit behind the groups `constrained`, `clocks`, `sdc` and
-`exceptions` is most of that time, since it searches the paths of each port alone (4,081 in S12),
-once before and once after the exceptions. Beside it, `make check-constraints` and
-`make signoff-early-final` give a verdict on the constraints of the handed-off layout within
-minutes.
+whole sign-off run with `--record`, then the stage margins. The timing audit behind the groups
+`constrained`, `clocks`, `sdc` and `exceptions` is most of its time, since it searches the paths of
+each port alone (4,081 in each mode), once before and once after the exceptions, and in the shift
+mode's second pass a search takes about 2.9 s. On this machine S12 took 4 hours 7 minutes, and S16
+had not finished after 3 hours. A recording run and the release run that must follow it therefore
+take a session each. Beside the audit, `make check-constraints` and `make signoff-early-final` give
+a verdict on the constraints of the handed-off layout within minutes.
 
 ## Release 1.0
 
-Release 1.0 is commit `6549bfb`. Its `make signoff` from a clean checkout (S12) gives the figures
-above. The release run S13 on the same build passed the same 28 groups and failed on one item of
-`record`, because it was started beside S12 and read `runs/signoff.csv` before S12's `--record`
-had added the timing audit's four figures to it. A release run must follow the recording run. No
-second release run was made, since it takes three and a half hours. Later commits change
-documents, records, comments and the pending list's wording only, and the flow at the latest commit
-routes to the same DEF. The record of both runs is `runs/s8_s13_whole_runs.rst`.
+Release 1.0 is commit `6549bfb`. Its `make signoff` from a clean checkout (S12) ended in SIGNOFF
+PASS with 28 groups passed, and its figures stand in the table above. The release run S13 on the
+same build passed the same 28 groups and failed on one item of `record`, because it was started
+beside S12 and read `runs/signoff.csv` before S12's `--record` had added the timing audit's four
+figures to it. A release run must follow the recording run. The record of both runs is
+`runs/s8_s13_whole_runs.rst`.
+
+## Release 1.1
+
+Release 1.1 is commit `08fc337`, and later commits change documents and records only. Still to
+come: a whole run of it that ends, with `--record`, and after it the release run,
+`signoff run signoff/vpt.toml --release -j 4 --out build/signoff/release`, on the same build or on
+a rebuild of a commit that changes documents only.
