@@ -248,7 +248,8 @@ The stage margins run after the sign-off command and were not reached. Against t
 of the plan.
 
 A dry run of CI on a clean clone of commit ``62823a6`` (``08fc337`` and R27's record) passed its 14
-steps in 1,393 s beside S16's flow, and its routed DEF is byte for byte S16's.
+steps in 1,393 s beside S16's flow, and its routed DEF is byte for byte S16's. A second one at
+``c349610``, which adds this record, passed in 1,263 s beside S16's audit with the same DEF.
 
 Not run: S16's verdict, the clocks group (which only the whole run's audit gives; the early run
 leaves it out), ``make stage-margins``, the release run, and the generated tables of power, clocks,
