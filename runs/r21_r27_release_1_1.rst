@@ -231,7 +231,10 @@ shift  +462.5     +543.4     +587.1     +32.6      +19.5      +6.3
 
 Hold at FF keeps 6.3 ps beyond the uncertainty, above the 5 ps that release 1.1 aims for, while the
 ECO stage had read 8.6 ps, so the flow read hold 2.3 ps better than sign-off here. Setup at SS is
-+19.6 ps against S12's +11.4 ps. The drop is 1.91% on VDD and 2.29% on VSS, as in S12.
++19.6 ps against S12's +11.4 ps. The drop is 1.91% on VDD and 2.29% on VSS, as in S12. The power
+group's per-instance table puts the standard cells at 51.2 mW on the workload at TT, against
+53.3 mW in S12's, and the macros at the same 176.8 mW. The total that the report states was not yet
+written.
 
 The project's own checks beside S16::
 

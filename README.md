@@ -109,7 +109,7 @@ refer to `runs/runs.rst`.
 | setup at SS, func | +11.4 ps | +19.6 ps |
 | cells of the netlist handed off | 101,806 | 104,008 |
 | static drop, VDD / VSS | 1.91% / 2.29% | 1.91% / 2.29% |
-| power on the workload (TT) | 330.1 mW | not reported (S16 unfinished) |
+| power on the workload (TT) | 330.1 mW | no total yet (S16 unfinished); the standard cells draw 51.2 mW against 53.3 mW in S12, and the macros the same, in the power group's per-instance table |
 
 Release 1.0's hold buffers are counted by name in its ECO netlist, and release 1.1's by the stage
 reports, which count the same cells. The records are `runs/r21_r27_release_1_1.rst` (R21 to R27
