@@ -84,13 +84,16 @@ refer to `runs/runs.rst`.
 | streaming page after its fill | at least 80 | 91 | S16 bench |
 | RTL coverage, mutants | sign-off's bars | pass | S16 coverage and mutants |
 | lanes | 4 to 10, nearest 80,000 placed cells | 5 (82,119 placed cells without taps, R07) | R03 to R07 |
+| synthesized cells | at most 110,000 | 74,164 as sign-off counts (the netlist is byte for byte release 1.0's) | S12 size; S16 size passed |
 | cells of the netlist handed off | at most 160,000 | 104,008 (27 macros, 20,448 flops) | `make slvt-share` in S16 |
 | SLVT share | at most 35% of cells | 0% (LVT only) | `make slvt-share` in S16 |
 | macros | 27, fixed, R0 or MY | 27 | S16 macros |
 | outline | 1.6:1, long side east-west, die at most 38,140 um2 | die 246.942 x 154.440 um (38,137.7 um2) | floorplan check in S16 |
 | utilization at floorplan | 60% | 60.0% (67.2% after placement, taps included) | floorplan check in S16 |
+| layers | signals to M7, supply pins on M9 | signals M2 to M7, supply M1, M2 and M5 to M9 | S16 routing |
 | router DRC, DRC, LVS | 0, pass, pass | 0, pass, pass | R27, S16 drc and lvs |
 | static IR drop | 3% per rail | VDD 1.91%, VSS 2.29% | S16 ir |
+| power on the workload (TT) | reported | no total yet (S16 unfinished); 330.1 mW in release 1.0 | S12 power |
 | RC correlation | mean within 3%, no path over 10% | mean 1.49%, 1 of 2,000 paths over 10% (+10.95%, open) | `make rc-correlation` in S16 |
 | stage margins | each stage within 20 ps of sign-off | placement -1.7, clock tree -17.6, global route -15.5 ps against S16's slack | stage summaries of R27; `make stage-margins` not reached |
 | hand-off views | each within 2 ps of the block | 2 ports over (up to 14.1 ps pessimistic, open) | `make handoff-checks` on R27 |
