@@ -26,11 +26,10 @@ File               Contents
 =================  ====================================================================
 
 Each generated table names the layout and sign-off run it comes from. The tables of hold buffers,
-cells and the RC correlation come from layout R27, the ECO stage of release 1.1. The others come from
-layout R20 and sign-off run S7 of release 1.0, since the whole run S16 on R27 had not finished when
-release 1.1 was landed. The hand-off's pins, outline and macros are the same in both. The block is
-still not counted as signed off, because one path of the RC correlation misses the specification's
-target.
+cells and the RC correlation come from layout R27, the ECO stage of release 1.1, and the tables of
+power, clocks and margins from R27 and its whole sign-off run S17, which ended in SIGNOFF PASS. The
+block is still not counted as signed off, because one path of the RC correlation misses the
+specification's target.
 
 The timing views agree with the routed block within 0.7 ps at every port but two. At ``tw_ready``
 and ``ahb_hresetn`` their setup arcs ask up to 14.1 ps more than the block needs on R27 (9.2 ps on
@@ -228,7 +227,7 @@ minimum delay in ``constraints/func.sdc`` says so.
 The block keeps a hold margin for a chip-level analysis that times it flat with its neighbours,
 where clock arrivals and parasitics at the block's edge can differ from the block's own, and where
 hold inside a block has read 4 to 6 ps worse than the block alone. The ECO stage repairs hold at FF
-to 7 ps in both modes. Sign-off run S16 read +6.3 ps at FF in both modes on R27, the layout of
+to 7 ps in both modes. Sign-off run S17 read +6.3 ps at FF in both modes on R27, the layout of
 release 1.1, so the flow read hold 2.3 ps better than sign-off there. The SRAMs' inputs, whose timing view is
 typical only and derated by 10%, get the same margin. Such an analysis should still check hold
 inside the block again.
@@ -246,10 +245,10 @@ ones that count.
 .. include:: tables/power.rst
 
 The SRAM macros make most of the power, and their power is only what their views and the sign-off
-configuration state, so power and drop are estimates. At 330.1 mW and 0.7 V the block draws about
-470 mA (sign-off run S7).
+configuration state, so power and drop are estimates. At 328.0 mW and 0.7 V the block draws about
+469 mA (sign-off run S17).
 
-In sign-off run S7 the block used 64% of the 3% on VDD, at the middle part of the replay buffer,
+In sign-off run S17 the block used 64% of the 3% on VDD, at the middle part of the replay buffer,
 and 76% on VSS, at a dirty-mask bank of the east column. In a hierarchy the drops of the levels add,
 because the block's figure is measured from its M9 straps as if they were ideal. A chip that holds
 its cells to 3% must therefore either feed the M9 straps with almost no drop of its own, or give the

@@ -257,3 +257,86 @@ steps in 1,393 s beside S16's flow, and its routed DEF is byte for byte S16's. A
 Not run: S16's verdict, the clocks group (which only the whole run's audit gives; the early run
 leaves it out), ``make stage-margins``, the release run, and the generated tables of power, clocks,
 margins and pins, which need S16's report.
+
+S17: the recording whole run of release 1.1
+-------------------------------------------
+
+S17 is ``make signoff`` at commit ``f390eea`` (``08fc337`` with documents and records only changed)
+on a fresh clone with an empty build folder, started at 00:03 with nothing else running on the
+machine. The flow rebuilt R27 in 16 minutes; its routed DEF (``2140673b``) and ECO DEF
+(``b5a2c84c``) are byte for byte those of R27 and S16. The sign-off command ran from 00:19 to 04:19
+(14,423 s) and ended in SIGNOFF PASS::
+
+   PASS  slack        36 of 36 items passed, 1672 s
+   PASS  bench        16 of 16 items passed, 1751 s
+   PASS  routing      6 of 6 items passed, 2844 s
+   PASS  gatesim      24 of 24 items passed, 4359 s
+   PASS  drc          3 of 3 items passed, 4638 s
+   PASS  mutants      2 of 2 items passed, 4967 s
+   PASS  exceptions   3 of 3 items passed, 14413 s
+   PASS  clocks       16 of 16 items passed, 14415 s
+   PASS  constrained  19 of 19 items passed, 14415 s
+   PASS  sdc          21 of 21 items passed, 14423 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vpt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(lock, size, placement, structure, design, grid, crossings, equiv, lvs, rtl, coverage,
+parasitics, electrical, corners, macros, power, ir and goals passed too.) The mutants group
+passed with the two survivors that ``m02_mutants.rst`` lists (10 and 16), as before. The timing
+audit ran from 00:46 to 04:19 and searched 4,081 ports in the functional mode and 4,084 in the shift
+mode, before and after the exceptions; in the shift mode's second pass the pass-through's inputs
+took about 3.3 s a search, and its outputs far less.
+
+S17's figures against S12's (release 1.0) from the two reports:
+
+=================================================  ==================  ==================
+Figure                                             S12 (R20)           S17 (R27)
+=================================================  ==================  ==================
+setup, func, SS / TT / FF (ps)                     +11.4 / +96.1 /     +19.6 / +100.5 /
+                                                   +141.2              +145.2
+setup, shift, SS / TT / FF (ps)                    +474.9 / +552.1 /   +462.5 / +543.4 /
+                                                   +593.1              +587.1
+hold, both modes, SS / TT / FF (ps)                +25.5 / +12.1 /     +32.6 / +19.5 /
+                                                   +1.1                +6.3
+power on the workload, TT (mW)                     330.1               328.0
+of it the SRAM macros (mW)                         276.8               276.8
+static drop, VDD / VSS (%)                         1.91 / 2.29         1.91 / 2.29
+clock skew at the registers (ps)                   29.8                43.2
+port registers off the mean arrival, SS (ps)       17.7                26.1 (limit 35.7)
+clock slew (ps)                                    30.4                36.8 (limit 60)
+standard-cell area (um2)                           14,969.9            14,859.3
+placed cells                                       101,779             103,981
+wire length (m)                                    1.165               1.166
+timed endpoints, exceptions, excepted endpoints    111,917, 13, 2,486  111,917, 13, 2,486
+=================================================  ==================  ==================
+
+The slack figures equal those that S16's slack group gave for the same layout. The clock tree of
+R27 is built on the new layer RC and reads 13 ps more skew at SS than R20's; the clocks group,
+which bounds the port registers' distance from the mean arrival and the clock slew, passed. The generated clock table of the integration notes now gives R27's arrivals.
+
+``--record`` rewrote ``runs/signoff.csv``: cell area, hold and setup slack, power and wire length
+changed against release 1.0's, the audit's four figures are the same.
+
+The project's own checks beside S17::
+
+   scan_shift: all 17 chains shift at their length and polarity
+   four_state: no control output unknown after either reset (RTL and gates)
+   Vt share                    cells 104008, vt_LVT 103981 100.0%, vt_SLVT 0 0.0%
+   floorplan check             0 checks failed (die 246.94 x 154.44 um, utilization 60.0%, 67.2% with taps)
+   constraints, func and shift PASS
+   early sign-off, final DEF   SIGNOFF PARTIAL, exceptions, constrained and sdc passed in 16 minutes
+   rc_correlation: FAIL        mean absolute error 1.49%, worst +10.95% (l2_fill_valid to beat_waiting[13])
+   stage_margins: PASS         placement -1.7, clock tree -17.6, global route -15.5 ps from sign-off's +19.6 ps
+
+``make signoff`` exited with status 2, on the RC correlation alone, as ``signoff/pending`` lists.
+The whole target took 4 hours 16 minutes.
+
+``make doc-tables TABLE_RUN=R27 TABLE_SIGNOFF_RUN=S17`` on S17's build regenerated the tables of
+clocks, power, margins, pins, supply pins, outline, macros and scan. The margins table marks the ECO
+stage's setup margin ``2 (run: 0)``: the ECO stage repairs setup to 2 ps, but writes its summary's
+setup WNS as timed (15.9 ps) rather than less the margin as the stages before routing do, so the
+table's check of the margin has nothing to compare there. This is a gap in the ECO stage's summary,
+not in its repair, and is left for the next change to the flow.
+
+Not run: the release run. It must follow this recording run and takes about four hours, which did
+not fit in the session after S17 ended.

@@ -47,6 +47,7 @@ R25     ECO         5      +6.6       n/a       +7.1       2         0      74,0
 R26     ECO         5      +12.2      0.0       +9.3       6         0      74,006 / 109,339         n/a
 R27     ECO         5      +15.9      0.0       +8.6       2         0      74,006 / 110,854         n/a
 S16     sign-off    5      +19.6      0.0       +6.3       n/a       0      n/a / 104,008            n/a
+S17     sign-off    5      +19.6      0.0       +6.3       n/a       0      73,846 / 104,008         n/a
 ======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
@@ -76,7 +77,9 @@ built from R20's flow with two steps of the new layer RC, and R23's router left 
 S14 ran the slack and electrical groups on R24, and S15 its drc group. S16 is ``make signoff`` on a
 clean checkout of release 1.1, whose layout is R27 rebuilt. Its timing audit was still running when
 release 1.1 was landed, so it has no verdict. Its slack is from its slack group, and its cell
-count is that of the netlist handed off.
+count is that of the netlist handed off. S17 is ``make signoff`` on a clean checkout of ``f390eea``
+(release 1.1 with documents only changed), its layout R27 rebuilt byte for byte; it ended in
+SIGNOFF PASS and wrote ``runs/signoff.csv``.
 
 Records:
 ``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,
@@ -84,4 +87,4 @@ Records:
 ``r07_placed_timing.rst`` (R07), ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1) and
 ``handoff_views.rst`` (the checks of the hand-off views on R18, and the cause of their two
 pessimistic ports on S12's layout), ``r18_r19_closure.rst`` (R18 to R20 and S3 to S7),
-``s8_s13_whole_runs.rst`` (S8 to S13), ``r21_r27_release_1_1.rst`` (R21 to R27 and S14 to S16) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).
+``s8_s13_whole_runs.rst`` (S8 to S13), ``r21_r27_release_1_1.rst`` (R21 to R27 and S14 to S17) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).

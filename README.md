@@ -10,11 +10,11 @@ color write bus passes through in exactly two clocks. The block is built for ASA
 (SS, 0.63 V, 100 C) with 27 SRAM macros. Release 1.1 (commit `08fc337`, layout R27) keeps 7 ps
 of hold margin at FF for a chip-level analysis, takes its hold buffers from the technology set-up's
 hold list, and times the stages before routing on a layer RC fitted to what the global-route
-estimate charges. Its whole sign-off run S16, made by `make signoff` from a clean checkout, passed
-23 groups, slack in both modes at every corner among them, but its timing audit was still running
-when release 1.1 was landed, so it has no verdict yet. The specification's RC correlation target
-is still missed on one of its 2,000 paths, so `make signoff` fails on that check and the block is
-not counted as signed off, and the hand-off timing views are pessimistic at two ports.
+estimate charges. Its whole sign-off run S17, made by `make signoff` from a clean checkout, ended
+in SIGNOFF PASS with 28 groups passed and wrote `runs/signoff.csv`. The specification's RC
+correlation target is still missed on one of its 2,000 paths, so `make signoff` fails on that
+check and the block is not counted as signed off, the hand-off timing views are pessimistic at two
+ports, and the release run that must follow S17 has not been made yet.
 
 ![layout of release 1.1](runs/vpt_layout.png)
 
@@ -65,44 +65,43 @@ Verilator, KLayout's Python module, rumur for `make model`, and the tools listed
 
 ## Targets and results
 
-Figures of release 1.1: layout R27 (commit `08fc337`) and its whole sign-off run S16, which `make
-signoff` made from a clean checkout and whose layout is R27 byte for byte, unless a row says
-otherwise. S16's slack is read from the endpoint tables of its slack group, since the run had not
-written its report when this was landed. Rows from release 1.0 name S12 (layout R20). Run names
-refer to `runs/runs.rst`.
+Figures of release 1.1: layout R27 (commit `08fc337`) and its whole sign-off run S17, which `make
+signoff` made from a clean checkout of commit `f390eea` (documents only after `08fc337`) and whose
+layout is R27 byte for byte, unless a row says otherwise. Rows from release 1.0 name S12 (layout
+R20). Run names refer to `runs/runs.rst`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| setup WNS, func, SS / TT / FF at 714 ps | 0 or better | +19.6 / +100.5 / +145.2 ps | S16 slack |
-| setup WNS, shift, SS / TT / FF at 10 ns | 0 or better | +462.5 / +543.4 / +587.1 ps | S16 slack |
-| hold WNS, both modes, SS / TT / FF | 0 or better | +32.6 / +19.5 / +6.3 ps | S16 slack |
-| electrical (slew, capacitance, fanout) | the PDK's and the SDC's limits | pass | S16 electrical |
-| constraints (constrained, sdc, exceptions) | pass | pass in the early run on the final DEF; S16's own audit not finished | `make signoff-early-final` in S16 |
-| clocks | pass | pass on release 1.0 (S12); not judged on 1.1 | S12 clocks |
-| hit throughput | 100 quads per 100 lane-clocks | 100 | S16 bench |
-| hit latency | at most 10 clocks | 10 | S16 bench |
-| streaming page after its fill | at least 80 | 91 | S16 bench |
-| RTL coverage, mutants | sign-off's bars | pass | S16 coverage and mutants |
+| setup WNS, func, SS / TT / FF at 714 ps | 0 or better | +19.6 / +100.5 / +145.2 ps | S17 slack |
+| setup WNS, shift, SS / TT / FF at 10 ns | 0 or better | +462.5 / +543.4 / +587.1 ps | S17 slack |
+| hold WNS, both modes, SS / TT / FF | 0 or better | +32.6 / +19.5 / +6.3 ps | S17 slack |
+| electrical (slew, capacitance, fanout) | the PDK's and the SDC's limits | pass | S17 electrical |
+| constraints (constrained, sdc, exceptions) | pass | pass | S17 constrained, sdc and exceptions |
+| clocks | pass | pass: port registers at most 26.1 ps off the mean arrival (limit 35.7), clock slew 36.8 ps (limit 60) | S17 clocks |
+| hit throughput | 100 quads per 100 lane-clocks | 100 | S17 bench |
+| hit latency | at most 10 clocks | 10 | S17 bench |
+| streaming page after its fill | at least 80 | 91 | S17 bench |
+| RTL coverage, mutants | sign-off's bars | pass | S17 coverage and mutants |
 | lanes | 4 to 10, nearest 80,000 placed cells | 5 (82,119 placed cells without taps, R07) | R03 to R07 |
-| synthesized cells | at most 110,000 | 74,164 as sign-off counts (the netlist is byte for byte release 1.0's) | S12 size; S16 size passed |
-| cells of the netlist handed off | at most 160,000 | 104,008 (27 macros, 20,448 flops) | `make slvt-share` in S16 |
-| SLVT share | at most 35% of cells | 0% (LVT only) | `make slvt-share` in S16 |
-| macros | 27, fixed, R0 or MY | 27 | S16 macros |
-| outline | 1.6:1, long side east-west, die at most 38,140 um2 | die 246.942 x 154.440 um (38,137.7 um2) | floorplan check in S16 |
-| utilization at floorplan | 60% | 60.0% (67.2% after placement, taps included) | floorplan check in S16 |
-| layers | signals to M7, supply pins on M9 | signals M2 to M7, supply M1, M2 and M5 to M9 | S16 routing |
-| router DRC, DRC, LVS | 0, pass, pass | 0, pass, pass | R27, S16 drc and lvs |
-| static IR drop | 3% per rail | VDD 1.91%, VSS 2.29% | S16 ir |
-| power on the workload (TT) | reported | no total yet (S16 unfinished); 330.1 mW in release 1.0 | S12 power |
-| RC correlation | mean within 3%, no path over 10% | mean 1.49%, 1 of 2,000 paths over 10% (+10.95%, open) | `make rc-correlation` in S16 |
-| stage margins | each stage within 20 ps of sign-off | placement -1.7, clock tree -17.6, global route -15.5 ps against S16's slack | stage summaries of R27; `make stage-margins` not reached |
+| synthesized cells | at most 110,000 | 74,164 as sign-off counts (the netlist is byte for byte release 1.0's) | S17 size |
+| cells of the netlist handed off | at most 160,000 | 104,008 (27 macros, 20,448 flops) | `make slvt-share` in S17 |
+| SLVT share | at most 35% of cells | 0% (LVT only) | `make slvt-share` in S17 |
+| macros | 27, fixed, R0 or MY | 27 | S17 macros |
+| outline | 1.6:1, long side east-west, die at most 38,140 um2 | die 246.942 x 154.440 um (38,137.7 um2) | floorplan check in S17 |
+| utilization at floorplan | 60% | 60.0% (67.2% after placement, taps included) | floorplan check in S17 |
+| layers | signals to M7, supply pins on M9 | signals M2 to M7, supply M1, M2 and M5 to M9 | S17 routing |
+| router DRC, DRC, LVS | 0, pass, pass | 0, pass, pass | R27, S17 drc and lvs |
+| static IR drop | 3% per rail | VDD 1.91%, VSS 2.29% | S17 ir |
+| power on the workload (TT) | reported | 328.0 mW (SRAM macros 276.8 mW) | S17 power |
+| RC correlation | mean within 3%, no path over 10% | mean 1.49%, 1 of 2,000 paths over 10% (+10.95%, open) | `make rc-correlation` in S17 |
+| stage margins | each stage within 20 ps of sign-off | placement -1.7, clock tree -17.6, global route -15.5 ps | `make stage-margins` in S17 |
 | hand-off views | each within 2 ps of the block | 2 ports over (up to 14.1 ps pessimistic, open) | `make handoff-checks` on R27 |
-| sign-off | SIGNOFF PASS in one whole run | 23 groups passed, the timing audit unfinished (S16); SIGNOFF PASS on release 1.0 (S12) | S16, S12 |
-| release bars | nothing open | not run on 1.1 | |
+| sign-off | SIGNOFF PASS in one whole run | SIGNOFF PASS, 28 groups passed | S17 |
+| release bars | nothing open | not yet run on 1.1 | |
 
 ## Release 1.1 against release 1.0
 
-| figure | release 1.0 (R20, S12) | release 1.1 (R27, S16) |
+| figure | release 1.0 (R20, S12) | release 1.1 (R27, S17) |
 |---|---|---|
 | hold at FF, both modes | +1.1 ps | +6.3 ps |
 | hold repair's margin at FF | 0 ps | 7 ps in the ECO stage, 13 ps at global route |
@@ -110,26 +109,27 @@ refer to `runs/runs.rst`.
 | area of the hold buffers | 1,182 um2 | 1,014 um2 |
 | RC correlation, mean absolute / worst path | 2.10% / +13.5% | 1.49% / +10.95% |
 | setup at SS, func | +11.4 ps | +19.6 ps |
+| clock skew, port registers off the mean arrival, clock slew (sign-off) | 29.8, 17.7, 30.4 ps | 43.2, 26.1, 36.8 ps |
 | cells of the netlist handed off | 101,806 | 104,008 |
 | static drop, VDD / VSS | 1.91% / 2.29% | 1.91% / 2.29% |
-| power on the workload (TT) | 330.1 mW | no total yet (S16 unfinished); the standard cells draw 51.2 mW against 53.3 mW in S12, and the macros the same, in the power group's per-instance table |
+| power on the workload (TT) | 330.1 mW | 328.0 mW (the SRAM macros 276.8 mW in both) |
 
 Release 1.0's hold buffers are counted by name in its ECO netlist, and release 1.1's by the stage
 reports, which count the same cells. The records are `runs/r21_r27_release_1_1.rst` (R21 to R27
-and S14 to S16) and `runs/handoff_views.rst`.
+and S14 to S17) and `runs/handoff_views.rst`.
 
 ## Status
 
 Release 1.1 takes every hold buffer from the hold list, now the kit's delay cells and `BUFx2`,
 repairs hold at FF to 7 ps for a chip-level flat analysis, and fits the layer RC to what the
-global-route estimate charges. Its whole run S16 passed every group that it finished: slack in both
-modes at every corner, electrical, DRC, LVS, equivalence, crossings, drop, power, the testbench,
-coverage and mutants among them. The timing audit behind `constrained`, `clocks`, `sdc` and
-`exceptions` needed about two and a half hours more when release 1.1 was landed, so S16 has no
-verdict, `runs/signoff.csv` still holds release 1.0's figures, and no release run has been made on
-1.1. The early sign-off run on the final DEF passed `exceptions`, `constrained` and `sdc`, and the
-scan shift through all 17 chains, the four-state runs, the SLVT share, the floorplan check and the
-constraint checks passed beside S16.
+global-route estimate charges. Its whole run S17, `make signoff` on a clean checkout with an empty
+build folder, ended in SIGNOFF PASS with 28 groups passed (frozen, antenna, rebuilt, levels and faults
+not applicable, and record written rather than compared), and `--record` wrote its figures to
+`runs/signoff.csv`. Beside it the scan shift through all 17 chains, the four-state runs, the SLVT
+share, the floorplan check, the constraint checks and the early run on the final DEF passed, and
+`make stage-margins` passed after it; `make signoff` exited with status 2 on the RC correlation's
+one path, as listed below. The release run, which must follow the recording run, has not been made
+on 1.1: S17 took 4 hours 16 minutes, and a release run takes about four hours more.
 
 What stays open is in `signoff/pending`, with its figure and cause:
 
@@ -151,15 +151,16 @@ change needs a reason from a report, a review or a failing test, and a change to
 gets a row in the design review, whose findings CR-1 to CR-13 are all answered.
 
 Dry runs of CI on clean clones of commits `62823a6` and `c349610` passed their 14 steps in 1,393 s
-and 1,263 s, and each routed DEF was identical to S16's.
+and 1,263 s, and each routed DEF was identical to S16's and S17's.
 
 `make signoff` builds the block to the stage handed off and runs the project's own checks beside a
 whole sign-off run with `--record`, then the stage margins. The timing audit behind the groups
 `constrained`, `clocks`, `sdc` and `exceptions` is most of its time, since it searches the paths of
-each port alone (4,081 in each mode), once before and once after the exceptions, and in the shift
-mode's second pass a search takes about 2.9 s. On this machine S12 took 4 hours 7 minutes, and S16
-had not finished after 3 hours. A recording run and the release run that must follow it therefore
-take a session each. Beside the audit, `make check-constraints` and `make signoff-early-final` give
+each port alone (4,081 in each mode), once before and once after the exceptions; in S17's shift
+mode the second pass took about 3.3 s a search over the pass-through's inputs. On this machine S12 took 4 hours 7 minutes and S17,
+alone on the machine, 4 hours 16 minutes (16 minutes of flow and 4 hours 0 minutes of sign-off, of
+which the audit was 3 hours 33 minutes). A recording run and the release run that must follow it
+therefore take a session each. Beside the audit, `make check-constraints` and `make signoff-early-final` give
 a verdict on the constraints of the handed-off layout within minutes.
 
 ## Release 1.0
@@ -173,7 +174,8 @@ figures to it. A release run must follow the recording run. The record of both r
 
 ## Release 1.1
 
-Release 1.1 is commit `08fc337`, and later commits change documents and records only. Still to
-come: a whole run of it that ends, with `--record`, and after it the release run,
-`signoff run signoff/vpt.toml --release -j 4 --out build/signoff/release`, on the same build or on
-a rebuild of a commit that changes documents only.
+Release 1.1 is commit `08fc337`, and later commits change documents and records only. Its recording
+whole run S17 (`make signoff` at `f390eea`) ended in SIGNOFF PASS and wrote `runs/signoff.csv`,
+committed with its record. Still to come: the release run,
+`signoff run signoff/vpt.toml --release -j 4 --out build/signoff/release`, on a build of a commit
+that holds S17's `runs/signoff.csv` (the flow rebuilds R27 byte for byte).
