@@ -338,5 +338,9 @@ setup WNS as timed (15.9 ps) rather than less the margin as the stages before ro
 table's check of the margin has nothing to compare there. This is a gap in the ECO stage's summary,
 not in its repair, and is left for the next change to the flow.
 
+A dry run of CI on a clean clone of commit ``6f88af4`` (S17's ``runs/signoff.csv`` and the
+regenerated tables) passed its 14 steps in 1,275 s after S17 had ended, and its routed DEF is byte
+for byte S17's.
+
 Not run: the release run. It must follow this recording run and takes about four hours, which did
 not fit in the session after S17 ended.
