@@ -110,4 +110,5 @@ write_spef $build_dir/9_eco.spef
 read_extracted $build_dir/9_eco.spef
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $report_dir/9_eco_endpoints.rpt
 report_checks -path_delay min -scenes {ff shift_ff} -group_path_count 5 > $report_dir/9_eco_hold_paths.rpt
-write_summary 9_eco [list eco_cells [llength $changed] rerouted_nets [dict size $touched] router_violations 0]
+write_summary 9_eco [list eco_cells [llength $changed] rerouted_nets [dict size $touched] router_violations 0] \
+  $eco_setup_margin
