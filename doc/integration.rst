@@ -28,7 +28,8 @@ File               Contents
 Each generated table names the layout and sign-off run it comes from. The tables of hold buffers,
 cells and the RC correlation come from layout R27, the ECO stage of release 1.1, and the tables of
 power, clocks and margins from R27 and its whole sign-off run S17, which ended in SIGNOFF PASS. The
-block is still not counted as signed off, because one path of the RC correlation misses the
+release run S19 on R27 rebuilt byte for byte also ended in SIGNOFF PASS, with every recorded figure
+unchanged. The block is still not counted as signed off, because one path of the RC correlation misses the
 specification's target.
 
 The timing views agree with the routed block within 0.7 ps at every port but two. At ``tw_ready``

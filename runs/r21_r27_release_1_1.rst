@@ -344,3 +344,64 @@ for byte S17's.
 
 Not run: the release run. It must follow this recording run and takes about four hours, which did
 not fit in the session after S17 ended.
+
+S18 and S19: the release runs of release 1.1
+--------------------------------------------
+
+S18 was ``signoff run signoff/vpt.toml --release -j 4 --out build/signoff/release`` on a fresh
+clone of commit ``057eadb`` (S17's ``runs/signoff.csv`` and records), whose rebuilt routed DEF
+(``2140673b``) and ECO DEF (``b5a2c84c``) are S17's byte for byte. It started at 05:30, and a dry
+run of CI ran beside it for part of its time. By 09:03 every group that it had ended had
+passed, among them slack (1,887 s), bench, routing (3,475 s), gatesim (4,930 s), drc (5,209 s),
+mutants (5,548 s, with the survivors 10 and 16 as before), rtl and coverage, and the timing audit
+had finished the functional mode's second pass and reached 2,501 of 4,084 ports in the shift
+mode's. The machine was then shut down, and S18 ended without a verdict.
+
+S19 is the same command on a fresh clone of commit ``dff0705`` (S17's records, with the ECO
+summary's change below), with an empty build folder and nothing else running on the machine. The
+flow rebuilt R27 from 09:42 to 09:50; its routed DEF (``2140673b``) and ECO DEF (``b5a2c84c``) are
+again S17's byte for byte. The sign-off command ran from 09:50 to 11:30 (6,022 s) and ended in
+SIGNOFF PASS with 29 groups passed::
+
+   PASS  slack        36 of 36 items passed, 731 s
+   PASS  bench        16 of 16 items passed, 1454 s
+   PASS  gatesim      24 of 24 items passed, 2240 s
+   PASS  drc          3 of 3 items passed, 2311 s
+   PASS  mutants      2 of 2 items passed, 2555 s
+   PASS  exceptions   3 of 3 items passed, 6009 s
+   PASS  clocks       16 of 16 items passed, 6010 s
+   PASS  constrained  19 of 19 items passed, 6010 s
+   PASS  sdc          21 of 21 items passed, 6014 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(lock, size, placement, structure, grid, design, equiv, lvs, crossings, rtl, parasitics,
+electrical, corners, coverage, macros, power, ir and routing passed too.) The report marks the run
+as a release run with no check left out. The mutants group passed with the survivors 10 and 16 that
+``m02_mutants.rst`` lists. The record group compared the run's figures with ``runs/signoff.csv`` as
+S17 wrote it: no figure was missing on either side, and each of the 17 figures equals the recorded
+one (setup +19.55 ps and hold +6.34 ps, power 328.05 mW, cell area 14,859 um2, wire length
+1.1662 m, 74,164 synthesized cells, 111,920 timed endpoints, 13 exceptions and 2,486 excepted
+endpoints among them), inside the tolerance that the report gives for each. Setup and hold at every
+corner and in both modes, the drop (2.29% on VSS), the skews and the clock slew in its report are
+S17's too.
+
+S19 took 1 hour 40 minutes of sign-off and 8 minutes of flow, against S17's 4 hours 0 minutes and
+16 minutes on the same layout, and its slack group ended at 731 s against 1,672 s. No figure
+differs, so the difference is the speed of the machine that ran it.
+
+The ECO stage's summary
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``9fcb209`` closes the gap that S17's record left in the ECO stage's summary: ``flow/eco.tcl``
+now writes the summary's setup WNS less the ECO setup margin of 2 ps, as the stages before routing
+do, and the timed figure beside it. The ECO stage rerun on S17's build gave its DEF, netlist and
+parasitics byte for byte (the GDS differs only in the date stamps of its structures), and the
+summary reads 13.9 ps less the margin (15.9 ps timed). Commit ``dff0705`` regenerated the margins
+table's ECO row from it with ``scripts/margin_table.py`` against S17's report: margin 2 ps, stage
++13.9 ps against sign-off's +19.6 ps, -5.7 ps off. ``make stage-margins`` reads only placement,
+the clock tree, global route and the final stage, so its verdict is unchanged.
+
+A dry run of CI on a clean clone of ``dff0705`` passed its 14 steps in 1,425 s beside S18, and its
+routed DEF is S17's byte for byte.

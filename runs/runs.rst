@@ -48,6 +48,8 @@ R26     ECO         5      +12.2      0.0       +9.3       6         0      74,0
 R27     ECO         5      +15.9      0.0       +8.6       2         0      74,006 / 110,854         n/a
 S16     sign-off    5      +19.6      0.0       +6.3       n/a       0      n/a / 104,008            n/a
 S17     sign-off    5      +19.6      0.0       +6.3       n/a       0      73,846 / 104,008         n/a
+S18     release     5      n/a        n/a       n/a        n/a       0      n/a                      n/a
+S19     release     5      +19.6      0.0       +6.3       n/a       0      73,846 / 104,008         n/a
 ======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
@@ -80,6 +82,11 @@ release 1.1 was landed, so it has no verdict. Its slack is from its slack group,
 count is that of the netlist handed off. S17 is ``make signoff`` on a clean checkout of ``f390eea``
 (release 1.1 with documents only changed), its layout R27 rebuilt byte for byte; it ended in
 SIGNOFF PASS and wrote ``runs/signoff.csv``.
+S18 was the release run on a fresh clone of ``057eadb`` (R27 rebuilt byte for byte), ended without
+a verdict by a shutdown of the machine during its timing audit; every group that had ended by then
+had passed, and its DRC figure is that of its drc group. S19 is the release run on a fresh clone of ``dff0705``,
+R27 rebuilt byte for byte once more: it ended in SIGNOFF PASS with 29 groups passed, its record
+group among them, every figure equal to S17's.
 
 Records:
 ``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,
@@ -87,4 +94,4 @@ Records:
 ``r07_placed_timing.rst`` (R07), ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1) and
 ``handoff_views.rst`` (the checks of the hand-off views on R18, and the cause of their two
 pessimistic ports on S12's layout), ``r18_r19_closure.rst`` (R18 to R20 and S3 to S7),
-``s8_s13_whole_runs.rst`` (S8 to S13), ``r21_r27_release_1_1.rst`` (R21 to R27 and S14 to S17) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).
+``s8_s13_whole_runs.rst`` (S8 to S13), ``r21_r27_release_1_1.rst`` (R21 to R27 and S14 to S19) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).

@@ -11,10 +11,11 @@ color write bus passes through in exactly two clocks. The block is built for ASA
 of hold margin at FF for a chip-level analysis, takes its hold buffers from the technology set-up's
 hold list, and times the stages before routing on a layer RC fitted to what the global-route
 estimate charges. Its whole sign-off run S17, made by `make signoff` from a clean checkout, ended
-in SIGNOFF PASS with 28 groups passed and wrote `runs/signoff.csv`. The specification's RC
-correlation target is still missed on one of its 2,000 paths, so `make signoff` fails on that
-check and the block is not counted as signed off, the hand-off timing views are pessimistic at two
-ports, and the release run that must follow S17 has not been made yet.
+in SIGNOFF PASS with 28 groups passed and wrote `runs/signoff.csv`, and the release run S19 that
+followed it on the same layout ended in SIGNOFF PASS with 29 groups passed, its figures equal to
+the record. The specification's RC correlation target is still missed on one of its 2,000 paths,
+so `make signoff` fails on that check and the block is not counted as signed off, and the hand-off
+timing views are pessimistic at two ports.
 
 ![layout of release 1.1](runs/vpt_layout.png)
 
@@ -97,7 +98,7 @@ R20). Run names refer to `runs/runs.rst`.
 | stage margins | each stage within 20 ps of sign-off | placement -1.7, clock tree -17.6, global route -15.5 ps | `make stage-margins` in S17 |
 | hand-off views | each within 2 ps of the block | 2 ports over (up to 14.1 ps pessimistic, open) | `make handoff-checks` on R27 |
 | sign-off | SIGNOFF PASS in one whole run | SIGNOFF PASS, 28 groups passed | S17 |
-| release bars | nothing open | not yet run on 1.1 | |
+| release bars | nothing open | SIGNOFF PASS, 29 groups passed, the 17 recorded figures equal | S19 |
 
 ## Release 1.1 against release 1.0
 
@@ -116,7 +117,7 @@ R20). Run names refer to `runs/runs.rst`.
 
 Release 1.0's hold buffers are counted by name in its ECO netlist, and release 1.1's by the stage
 reports, which count the same cells. The records are `runs/r21_r27_release_1_1.rst` (R21 to R27
-and S14 to S17) and `runs/handoff_views.rst`.
+and S14 to S19) and `runs/handoff_views.rst`.
 
 ## Status
 
@@ -128,8 +129,11 @@ not applicable, and record written rather than compared), and `--record` wrote i
 `runs/signoff.csv`. Beside it the scan shift through all 17 chains, the four-state runs, the SLVT
 share, the floorplan check, the constraint checks and the early run on the final DEF passed, and
 `make stage-margins` passed after it; `make signoff` exited with status 2 on the RC correlation's
-one path, as listed below. The release run, which must follow the recording run, has not been made
-on 1.1: S17 took 4 hours 16 minutes, and a release run takes about four hours more.
+one path, as listed below. The release run S19, `signoff run signoff/vpt.toml --release` on a
+fresh build of commit `dff0705` whose DEFs are S17's byte for byte, ended in SIGNOFF PASS with 29
+groups passed: its record group found each of the 17 figures of `runs/signoff.csv` unchanged. An
+earlier release run, S18, was ended by a shutdown of the machine during its timing audit, without a
+verdict.
 
 What stays open is in `signoff/pending`, with its figure and cause:
 
@@ -150,9 +154,9 @@ only comments in two of its files, and synthesis gives the same netlist byte for
 change needs a reason from a report, a review or a failing test, and a change to the architecture
 gets a row in the design review, whose findings CR-1 to CR-13 are all answered.
 
-Dry runs of CI on clean clones of commits `62823a6`, `c349610` and `6f88af4` (S17's
-`runs/signoff.csv` and tables) passed their 14 steps in 1,393 s, 1,263 s and 1,275 s, and each routed
-DEF was identical to S16's and S17's.
+Dry runs of CI on clean clones of commits `62823a6`, `c349610`, `6f88af4` (S17's
+`runs/signoff.csv` and tables) and `dff0705` (the ECO summary's change) passed their 14 steps in
+1,393 s, 1,263 s, 1,275 s and 1,425 s, and each routed DEF was identical to S16's and S17's.
 
 `make signoff` builds the block to the stage handed off and runs the project's own checks beside a
 whole sign-off run with `--record`, then the stage margins. The timing audit behind the groups
@@ -160,8 +164,9 @@ whole sign-off run with `--record`, then the stage margins. The timing audit beh
 each port alone (4,081 in each mode), once before and once after the exceptions; in S17's shift
 mode the second pass took about 3.3 s a search over the pass-through's inputs. On this machine S12 took 4 hours 7 minutes and S17,
 alone on the machine, 4 hours 16 minutes (16 minutes of flow and 4 hours 0 minutes of sign-off, of
-which the audit was 3 hours 33 minutes). A recording run and the release run that must follow it
-therefore take a session each. Beside the audit, `make check-constraints` and `make signoff-early-final` give
+which the audit was 3 hours 33 minutes). The release run S19 on the same layout took 8 minutes of
+flow and 1 hour 40 minutes of sign-off on the machine that ran it, with every figure equal to
+S17's, so the time depends on the machine. A release run must follow its recording run. Beside the audit, `make check-constraints` and `make signoff-early-final` give
 a verdict on the constraints of the handed-off layout within minutes.
 
 ## Release 1.0
@@ -175,8 +180,11 @@ figures to it. A release run must follow the recording run. The record of both r
 
 ## Release 1.1
 
-Release 1.1 is commit `08fc337`, and later commits change documents and records only. Its recording
-whole run S17 (`make signoff` at `f390eea`) ended in SIGNOFF PASS and wrote `runs/signoff.csv`,
-committed with its record. Still to come: the release run,
-`signoff run signoff/vpt.toml --release -j 4 --out build/signoff/release`, on a build of a commit
-that holds S17's `runs/signoff.csv` (the flow rebuilds R27 byte for byte).
+Release 1.1 is commit `08fc337`. Later commits change documents and records, and one changes the
+flow: commit `9fcb209` makes the ECO stage's summary give its setup WNS less the ECO setup margin,
+as the earlier stages do, and the ECO stage rerun with it gave R27's DEF, netlist and parasitics
+byte for byte. Its recording whole run S17 (`make signoff` at `f390eea`) ended in SIGNOFF PASS and
+wrote `runs/signoff.csv`, committed with its record. The release run S19,
+`signoff run signoff/vpt.toml --release -j 4 --out build/signoff/release` on a fresh build of
+`dff0705` (R27 rebuilt byte for byte), ended in SIGNOFF PASS with 29 groups passed, and its record
+group found each figure of `runs/signoff.csv` unchanged.
