@@ -405,3 +405,5 @@ the clock tree, global route and the final stage, so its verdict is unchanged.
 
 A dry run of CI on a clean clone of ``dff0705`` passed its 14 steps in 1,425 s beside S18, and its
 routed DEF is S17's byte for byte.
+A dry run of CI on a clean clone of ``bb2f35c``, the commit that records S19, passed its 14 steps in
+537 s on S19's machine, alone on it, and its routed DEF is again S17's byte for byte.

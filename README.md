@@ -155,8 +155,9 @@ change needs a reason from a report, a review or a failing test, and a change to
 gets a row in the design review, whose findings CR-1 to CR-13 are all answered.
 
 Dry runs of CI on clean clones of commits `62823a6`, `c349610`, `6f88af4` (S17's
-`runs/signoff.csv` and tables) and `dff0705` (the ECO summary's change) passed their 14 steps in
-1,393 s, 1,263 s, 1,275 s and 1,425 s, and each routed DEF was identical to S16's and S17's.
+`runs/signoff.csv` and tables), `dff0705` (the ECO summary's change) and `bb2f35c` (S19's record)
+passed their 14 steps in 1,393 s, 1,263 s, 1,275 s, 1,425 s and 537 s, and each routed DEF was
+identical to S16's and S17's.
 
 `make signoff` builds the block to the stage handed off and runs the project's own checks beside a
 whole sign-off run with `--record`, then the stage margins. The timing audit behind the groups
