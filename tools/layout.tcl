@@ -5,3 +5,8 @@
 proc tree_options {} {
   return [list -max_skew $::clock_skew_limit]
 }
+
+# Clock gates that the tree takes as leaves, driving their registers directly
+proc mark_leaf_gates {gates} {
+  set_cts_config -leaf_gates $gates
+}
