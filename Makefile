@@ -275,6 +275,15 @@ equiv: $(CHECK_NETLIST) $(NETLIST)
 	$(EQUIV) --netlist $(CHECK_NETLIST) --synthesized $(NETLIST) --rtl $(RTL) --macros $(MACRO_MODELS) \
 	  --vt $(FLOW_VT) --stages $(BUILD)/synth/stages --out $(CHECKS)/equiv
 
+# Where launch and capture clocks part on the register-to-register paths with hold buffers, and the
+# skew that the hold check sees there, on one stage's database (a measurement for the records)
+HOLD_STAGE ?= 5_cts
+.PHONY: hold-skew
+hold-skew: $(BUILD)/$(HOLD_STAGE).odb scripts/hold_skew.tcl | $(CHECKS)
+	HOLD_DB=$< HOLD_OUT=$(CHECKS)/hold_skew_$(HOLD_STAGE).txt $(LAYOUT) -log $(CHECKS)/hold_skew_$(HOLD_STAGE).log \
+	  scripts/hold_skew.tcl > /dev/null || { tail -n 20 $(CHECKS)/hold_skew_$(HOLD_STAGE).log; exit 1; }
+	tail -n 1 $(CHECKS)/hold_skew_$(HOLD_STAGE).txt
+
 # Worst paths of the routed block on its extraction, and the same paths on the global-route stage's
 # estimates from its guides, a session each
 RC_DIR := $(CHECKS)/rc_correlation

@@ -36,6 +36,91 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins off the tree: [llength [concat {*}[dict values $sram_clock_pins]]]"
 
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock gates as leaves
+# Each pipeline stage has one clock gate per lane, whose 150 to 210 registers spread over up to 120 by
+# 130 um (lane 4's S0 to S3), and placement put each gate beside its enable logic, not its registers.
+# The tree of R27 therefore reached the gates 176 ps (SS) before their last registers, built a tree of
+# its own below each gate, and launch and capture clocks of successive stages parted a median 40.9 ps
+# (FF) from the root, where the derates and the skew between two gate trees cost about 20 ps. Each gate
+# is copied for every cluster of its registers, cut by halving the longer side until each holds at
+# most the leaf fanout within the span, and each copy stands at its cluster's centre. The tree takes
+# the copies as leaves beside the ungated registers, so that neighbouring registers of successive
+# stages share the tree down to its last buffer and differ only in their gates. Each copy takes the
+# gate's clock, enable and test enable, so every register is gated as before.
+proc split_sinks {sinks size span} {
+  set count [llength $sinks]
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $size && max($dx, $dy) <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $index $sinks]
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
+  set first [expr {round(double($count) * (($parts + 1) / 2) / $parts)}]
+  return [concat [split_sinks [lrange $sorted 0 $first-1] $size $span] \
+    [split_sinks [lrange $sorted $first end] $size $span]]
+}
+
+set leaf_master [$db findMaster $clock_gate_leaf_cell]
+set leaf_span [ord::microns_to_dbu $clock_gate_leaf_span]
+set leaf_gates {}
+set gate_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  # a copy drives its registers itself, so the gate takes the leaf cell
+  $gate swapMaster $leaf_master
+  set copy 0
+  foreach cluster [split_sinks $sinks $clock_gate_leaf_fanout $leaf_span] {
+    if {$copy == 0} {
+      set leaf $gate
+    } else {
+      set leaf [odb::dbInst_create $block $leaf_master "[$gate getName]_leaf_$copy"]
+      foreach pin {CLK ENA SE} {
+        [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_leaf_$copy"]
+      $net setSigType CLOCK
+      [$leaf findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set xs [lmap sink $cluster {lindex $sink 0}]
+    set ys [lmap sink $cluster {lindex $sink 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$leaf_master getWidth] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$leaf_master getHeight] / 2}]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    lappend leaf_gates [$leaf getName]
+    incr copy
+  }
+}
+puts "clock gates: $gate_count, leaf gates after copying: [llength $leaf_gates]"
+global_connect
+detailed_placement
+mark_leaf_gates $leaf_gates
+
 # Trees
 # The core tree starts at core_clk in the middle of the north edge, and the fabric tree at ahb_hclk
 # in the west strip. The technology set-up estimates clock wires as M5.
@@ -63,10 +148,6 @@ proc from_core_clock {net} {
   return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
 }
 
-proc center {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -175,6 +256,119 @@ foreach entry $sram_buffers {
 }
 puts "SRAM clock buffers: $index, $moved of them moved to an earlier or later net"
 global_connect
+
+# Scan chains by clock leaf
+# The chains were stitched by location before the tree stood, so one flop often shifted into a flop of
+# another leaf, whose clock path parted from its own high in the tree, and the scan path needed hold
+# buffers. Each chain keeps its flops, its length and its ends, and its flops are put in the order of
+# the leaf cells that clock them (tree buffers and gate copies): the leaves are walked in rows that
+# turn at the east end, as at placement, and the flops of one leaf shift one into the next. The chain
+# file is written again in the new order, for the shift check.
+proc snake {items rows} {
+  set items [lsort -integer -index 1 $items]
+  set count [llength $items]
+  set order {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set first [expr {$row * $count / $rows}]
+    set last [expr {($row + 1) * $count / $rows - 1}]
+    set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+    foreach item [lsort -integer -index 0 $direction [lrange $items $first $last]] {
+      lappend order [lindex $item 2]
+    }
+  }
+  return $order
+}
+
+proc leaf_runs {flops rows} {
+  set groups {}
+  foreach flop $flops {
+    lassign [center $flop] x y
+    set leaf [driver_of [[$flop findITerm CLK] getNet]]
+    dict lappend groups [expr {$leaf eq "NULL" ? "" : [[$leaf getInst] getName]}] [list $x $y $flop]
+  }
+  set items {}
+  dict for {leaf members} $groups {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set count [llength $members]
+    lappend items [list [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] \
+      [snake $members 1]]
+  }
+  return [concat {*}[snake $items $rows]]
+}
+
+# a cell that only fed a scan input before the chains were put in order
+proc remove_if_unloaded {inst} {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+    return
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  incr ::removed
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  if {$input ne "NULL"} {
+    set driver [driver_of $input]
+    if {$driver ne "NULL"} {
+      remove_if_unloaded [$driver getInst]
+    }
+  }
+}
+
+set chain_file [open $build_dir/scan_chains.txt]
+set chain_lines [split [string trim [read $chain_file]] "\n"]
+close $chain_file
+set chain_file [open $build_dir/scan_chains.txt w]
+set removed 0
+foreach line $chain_lines {
+  # names hold backslashes, so the line is split on its spaces rather than read as a list
+  set fields [split $line " "]
+  lassign $fields _ chain clock length
+  set flops [lmap name [lrange $fields 4 end] {$block findInst $name}]
+  if {[llength $flops] != $length || "NULL" in $flops} {
+    error "scan chain $chain does not match the placed design"
+  }
+  set order [leaf_runs $flops $chain_rows]
+  set old_drivers {}
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    set driver [driver_of [$si getNet]]
+    $si disconnect
+    if {$driver ne "NULL"} {
+      lappend old_drivers [[$driver getInst] getName]
+    }
+  }
+  # the buffer at the scan output is held against repair, and let go while its input moves
+  set out_buffer [$block findInst "scan_out_buffer_$chain"]
+  $out_buffer setDoNotTouch 0
+  set out_pin [$out_buffer findITerm A]
+  set driver [driver_of [$out_pin getNet]]
+  $out_pin disconnect
+  if {$driver ne "NULL"} {
+    lappend old_drivers [[$driver getInst] getName]
+  }
+  set previous [[[$block findInst "scan_in_buffer_$chain"] findITerm Y] getNet]
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $out_pin connect $previous
+  $out_buffer setDoNotTouch 1
+  foreach name [lsort -unique $old_drivers] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      remove_if_unloaded $inst
+    }
+  }
+  puts $chain_file "chain $chain $clock $length [join [lmap flop $order {$flop getName}]]"
+}
+close $chain_file
+puts "scan chains put in order of their clock leaves; cells that fed only scan inputs removed: $removed"
 
 # Repair
 estimate_parasitics -placement

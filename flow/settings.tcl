@@ -29,6 +29,16 @@ set place_setup_margin 20
 # clock tree
 set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_leaf_fanout 20
+# Clock gates stand at the leaves of the tree, a copy for each cluster of at most 16 of a gate's
+# registers within 15 um. Copies of ICGx1 with 18 or 19 registers had 130 to 150 ps of slew within
+# 5 um, and one of 20 without a span reached 682 ps (trial T1), so each copy is the largest plain
+# gate, ICGx5 (92 fF, as a BUFx2, at 0.32 um2 against ICGx1's 0.26). Of the clusters tried at the
+# clock tree stage before the scan chains were put in order (trials T2 to T5), 16 within 15 um
+# needed 3,764 hold buffers there, 20 within 20 um (ICGx4) 5,468, 16 within 20 um 4,237 and 12 within
+# 12 um 3,345, the last with 1,828 copies against 1,518.
+set clock_gate_leaf_fanout 16
+set clock_gate_leaf_span 15
+set clock_gate_leaf_cell ICGx5_ASAP7_75t_L
 # Port registers must stay within 35.7 ps of the mean arrival, and routing adds to the tree's skew.
 set clock_skew_limit 20
 set sram_clock_buffer BUFx8_ASAP7_75t_L
@@ -54,9 +64,11 @@ set grt_layer_adjustments {M2 0.15 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
 # routed block then read 11.3 ps (R25) and 8.3 ps (R26) under the stage's WNS.
 set grt_setup_margin 10
 # Hold at FF came out 11.1 ps worse on the routed block than at global route on R26, at port
-# registers clocked late in the tree. The stage repairs to a margin of 13 ps, so that
-# the routed block meets hold before the ECO stage, which then mends few ends.
-set grt_hold_margin 13
+# registers clocked late in the tree. With the clock gates at the leaves the port registers stand
+# nearer the mean arrival, and the routed block read 6.8 ps (R29) and 3.0 ps (R30) under global
+# route. The stage repairs to a margin of 9 ps, so that the routed block still meets hold before
+# the ECO stage, which then repairs to its own margin.
+set grt_hold_margin 9
 
 # detailed routing
 # Calls of the router at most, each going on from the wires of the last. On this block the sixth call
