@@ -82,6 +82,7 @@ for {set call 2} {$markers && $call <= $route_calls} {incr call} {
   detailed_route -output_drc $report_dir/9_eco_drc.rpt -verbose 1
   set markers [count_markers $report_dir/9_eco_drc.rpt]
 }
+set markers [reroute_marker_nets $report_dir/9_eco_drc.rpt $reroute_rounds]
 
 # Fill
 filler_placement $filler_cells

@@ -58,6 +58,34 @@ proc count_markers {file} {
   return $count
 }
 
+# Calls of the router that go on from their own wires can stall on a few markers. The wires of the
+# signal nets that a marker names are then taken up and routed again from their guides, at most
+# rounds times. Returns the count of markers left.
+proc reroute_marker_nets {file rounds} {
+  set markers [count_markers $file]
+  for {set round 1} {$markers && $round <= $rounds} {incr round} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+    puts "route round $round: the wires of [dict size $nets] nets at $markers violations taken up"
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $file -verbose 1
+    set markers [count_markers $file]
+  }
+  return $markers
+}
+
 # Clock arrival at each register, midway between early and late, as sign-off measures it. Clock
 # gates are left out, and macros are measured apart from the registers.
 proc register_arrivals {clock scene {macros 0}} {

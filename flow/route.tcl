@@ -22,6 +22,7 @@ for {set call 2} {$markers && $call <= $route_calls} {incr call} {
   detailed_route -output_drc $report_dir/7_route_drc.rpt -verbose 1
   set markers [count_markers $report_dir/7_route_drc.rpt]
 }
+set markers [reroute_marker_nets $report_dir/7_route_drc.rpt $reroute_rounds]
 
 # The ASAP7 technology LEF has no antenna rules, so this check can find nothing. It stays to show that
 # no rule was skipped.

@@ -74,6 +74,10 @@ set grt_hold_margin 9
 # Calls of the router at most, each going on from the wires of the last. On this block the sixth call
 # took a route from 33 violations to 2.
 set route_calls 6
+# Where calls stall, the nets at the markers are routed again from their guides, in rounds at most.
+# On R30 the six calls left 97, 79, 83, 58, 42 and 18 violations and four more 16, 15, 14 and 14,
+# while one round on the 17 nets at the 18 markers closed the route.
+set reroute_rounds 2
 
 # power grid, analyzed at the slow corner's supply in V
 set grid_supply 0.63
