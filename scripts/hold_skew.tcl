@@ -1,13 +1,16 @@
-# Where launch and capture clocks part on the register-to-register paths that carry hold buffers
+# Where launch and capture clocks part on the register-to-register hold paths of the core clock
 #
-# Reads a stage database (HOLD_DB) after the clock tree, times it at FF with placement parasitics, and
-# follows every chain of hold buffers (the cells that hold repair names hold*, and the kit's delay
-# cells HB1xp67 to HB4xp67, which no other repair uses) from the register that drives it, back through
-# buffers and inverters, to the register whose data input it ends on.
-# For each such pair it walks both clock pins up the tree to the last cell that they share, and
-# writes the early and late arrival there, the skew that the hold check sees (late capture clock less
-# early launch clock less the common-path credit) and the buffers on the chain. HOLD_OUT gets one
-# line per pair and a summary by groups of registers (bit and lane indices taken out).
+# Reads a stage database (HOLD_DB) after the clock tree and times it at FF with placement parasitics.
+# Its pairs of registers are those of every worst hold path at FF with less than HOLD_SLACK ps (30)
+# that runs from a register straight to a register's data input, and those of every chain of hold
+# buffers (the cells that hold repair names hold*, and the kit's delay cells HB1xp67 to HB4xp67, which
+# no other repair uses), followed from the register that drives it, back through buffers and
+# inverters, to the data inputs that it ends on. For each pair it walks both clock pins up the tree to
+# the last cell that they share, and writes the arrival there, the skew that the hold check sees
+# (late capture clock less early launch clock less the common-path credit) and the hold buffers on the
+# chain (counted once, with the first end of a chain that serves several). HOLD_OUT gets one line per
+# pair and a summary by groups of registers (bit and lane indices taken out). Pairs with a register on
+# the fabric clock are counted and left out.
 # Usage: make hold-skew HOLD_STAGE=5_cts (the file is build/checks/vpt/hold_skew_5_cts.txt)
 read_db $::env(HOLD_DB)
 source flow/tech.tcl
@@ -37,7 +40,7 @@ proc arrivals {pin_name} {
   return [list $early $late]
 }
 
-# driver pins from a clock pin up to the clock port, nearest first
+# driver pins from a clock pin up to the clock port, nearest first, and the port's name last
 proc clock_path {iterm} {
   set path {}
   set net [$iterm getNet]
@@ -54,6 +57,7 @@ proc clock_path {iterm} {
     }
     set net [$input getNet]
   }
+  lappend path [[lindex [$net getBTerms] 0] getName]
   return $path
 }
 
@@ -69,7 +73,7 @@ proc group_of {inst} {
   return [regsub -all {\\\[[0-9]+\\\]} $module {[*]}]
 }
 
-set pairs {}
+set pairs [dict create]
 foreach inst [$block getInsts] {
   if {![is_hold_buffer $inst]} {
     continue
@@ -117,20 +121,56 @@ foreach inst [$block getInsts] {
       continue
     }
     # a chain that serves several ends is counted once, with its first
-    lappend pairs [list $launch $capture $buffers]
+    set key [list $launch $capture]
+    dict set pairs $key [expr {([dict exists $pairs $key] ? [dict get $pairs $key] : 0) + $buffers}]
     set buffers 0
   }
 }
+
+# the worst hold path of each end at FF, where it runs from a register to a register
+set slack_limit [expr {[info exists ::env(HOLD_SLACK)] ? $::env(HOLD_SLACK) : 30}]
+set path_ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 \
+  -endpoint_path_count 1 -slack_max $slack_limit]
+set path_count 0
+foreach path_end $path_ends {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if {[get_property $start is_port] || [get_property $end is_port]} {
+    continue
+  }
+  # a path starts at the output of its register and ends at a pin of the capturing one
+  set launch_inst [$block findInst [get_full_name [get_cells -of_objects $start]]]
+  set capture_inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+  set launch_master [$launch_inst getMaster]
+  set capture_master [$capture_inst getMaster]
+  if {[$launch_master isBlock] || ![$launch_master isSequential] || [$capture_master isBlock] || \
+    ![$capture_master isSequential] || [get_property $end lib_pin_name] ne "D"} {
+    continue
+  }
+  set key [list [$launch_inst findITerm CLK] [$capture_inst findITerm CLK]]
+  if {![dict exists $pairs $key]} {
+    dict set pairs $key 0
+  }
+  incr path_count
+}
+puts "hold paths from register to register under $slack_limit ps: $path_count"
 
 set out [open $::env(HOLD_OUT) w]
 puts $out [format "%-8s %-8s %-8s %-7s %s" part_ps skew_ps depth buffers "launch -> capture"]
 set groups {}
 set all_parts {}
 set all_skews {}
-foreach pair $pairs {
-  lassign $pair launch capture buffers
+set other_clocks 0
+dict for {pair buffers} $pairs {
+  lassign $pair launch capture
   set launch_path [clock_path $launch]
   set capture_path [clock_path $capture]
+  if {[lindex $launch_path end] ne "core_clk" || [lindex $capture_path end] ne "core_clk"} {
+    incr other_clocks
+    continue
+  }
+  set launch_path [lrange $launch_path 0 end-1]
+  set capture_path [lrange $capture_path 0 end-1]
   set common NULL
   set depth 0
   foreach a [lreverse $launch_path] b [lreverse $capture_path] {
@@ -164,21 +204,25 @@ proc median {values} {
 }
 
 puts $out ""
-puts $out [format "%-6s %-8s %-10s %-10s %s" ends buffers part_med skew_med group]
+puts $out [format "%-6s %-8s %-8s %-10s %-10s %s" pairs buffered buffers part_med skew_med group]
 set rows {}
 dict for {group entries} $groups {
   set parts [lmap entry $entries {lindex $entry 0}]
   set skews [lmap entry $entries {lindex $entry 1}]
-  set count [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]]
-  lappend rows [list [llength $entries] $count [median $parts] [median $skews] $group]
+  set counts [lmap entry $entries {lindex $entry 2}]
+  set buffered [llength [lsearch -all -integer -not $counts 0]]
+  lappend rows [list [llength $entries] $buffered [tcl::mathop::+ {*}$counts] [median $parts] [median $skews] $group]
 }
-foreach row [lsort -integer -decreasing -index 0 $rows] {
-  puts $out [format "%6d %8d %10.1f %10.1f %s" {*}$row]
+set all_buffers 0
+set all_buffered 0
+foreach row [lsort -integer -decreasing -index 2 $rows] {
+  puts $out [format "%6d %8d %8d %10.1f %10.1f %s" {*}$row]
+  incr all_buffers [lindex $row 2]
+  incr all_buffered [lindex $row 1]
 }
-if {[llength $pairs]} {
-  puts $out [format "all %d register-to-register ends with hold buffers: part %.1f ps, skew %.1f ps (medians)" \
-    [llength $pairs] [median $all_parts] [median $all_skews]]
-} else {
-  puts $out "all 0 register-to-register ends with hold buffers"
+if {![llength $all_parts]} {
+  error "no register-to-register pair found"
 }
+puts $out [format "all %d pairs (%d with hold buffers, %d buffers): part %.1f ps, skew %.1f ps (medians); %d pairs on the fabric clock left out" \
+  [llength $all_parts] $all_buffered $all_buffers [median $all_parts] [median $all_skews] $other_clocks]
 close $out
