@@ -445,15 +445,42 @@ corner. The tree builder is held to a skew of 20 ps, because otherwise it
 trades skew for timing and because routing adds to the skew of the tree. The
 fabric clock has a small tree of its own in the west strip.
 
+The clock gates stand at the leaves of the tree. Each of the 83 gates
+(one per lane and stage of the pipeline, and those of the pass-through
+columns and the dirty unit) is copied once for each cluster of at most 16 of
+its registers within 15 um, cut by halving the longer side, and each copy
+stands at the centre of its cluster and drives it directly. The copies take
+the gate's clock, enable and test enable, so every register is gated as
+before, and they are ``ICGx5`` cells, since an ``ICGx1`` gave over 130 ps of
+slew at 18 registers. The tree takes the copies as leaves beside the ungated
+registers. Registers of successive stages that stand side by side therefore
+share the tree down to its last buffer and differ only in their gates, so
+that the derates and the skew between two gate trees no longer reach the
+hold between them: in layout R27, with one gate and a tree of its own below
+each, launch and capture clocks parted a median 67 ps (FF) from the root on
+the register-to-register hold paths, and in R30, with 1,518 copies, 119 ps.
+Every gate is copied, because a tree that also held gates with trees of
+their own below needed more hold buffers (runs R32 and R33 in the records).
+
+Once the tree stands, the scan chains are put in the order of the leaves
+(tree buffers and gate copies) that clock their flops, so that a flop shifts
+into the next on the same leaf (see Scan).
+
 Scan
 ====
 
 Every flop but those of the two-flop synchronizers becomes a scan flop, on 17
 chains. Chains 0 to 15 run on the core clock and chain 16 on the fabric clock,
-and they are stitched by location after the first global placement. The PDK's
+and they are stitched by location after the first global placement and put
+in the order of their clock leaves once the clock tree stands. The PDK's
 ``SDFH`` has only an inverting output, so a chain of odd length inverts its
-data. Clock gates are ``ICGx1`` cells with ``scan_en`` on their test enable,
-and ``scan_en`` gets a buffer tree of its own. The SRAMs are not scanned. In
+data. Once the tree stands, each chain keeps its flops, its length and its
+ends, and its flops are put in the order of the leaves that clock them, the
+leaves walked in rows as at placement, so that the flops of one leaf shift
+one into the next and the scan path between them needs no hold buffer. Clock
+gates are ``ICGx1`` cells in the netlist, and ``ICGx5`` cells with their copies
+in the layout, with ``scan_en`` on their test enable, and ``scan_en`` gets a
+buffer tree of its own. The SRAMs are not scanned. In
 layout R17 a core chain holds 1,208 or 1,209 flops and chain 16 holds 1,081.
 
 RTL freeze
@@ -485,7 +512,9 @@ ECO                      ``flow/eco.tcl``        ``9_eco.odb``, DEF, GDS
 =======================  ======================  ===============================
 
 Placement does global placement, chain stitching by location, detailed
-placement and repair. The ECO stage repairs the routed block on the final
+placement and repair. The clock tree stage copies the clock gates to the
+leaves, builds the trees, hangs the SRAMs on the register tree, puts the scan
+chains in the order of their clock leaves and repairs. The ECO stage repairs the routed block on the final
 stage's extraction and routes the changed nets again, and its layout is the
 one that is handed off and signed off. ``flow/tech.tcl`` sets up the
 technology for every stage. It reads LEF and Liberty from the PDK at build
@@ -500,26 +529,34 @@ Stage margins
 
 Each stage before sign-off repairs setup to a margin, which is what its timing
 is expected to lose by sign-off, and its WNS less that margin must stay within
-20 ps of the sign-off WNS. We derived the margins from layout R18, which
-sign-off run S3 timed at +15.8 ps at SS, and hold gets no margin at any stage.
+20 ps of the sign-off WNS. The margins were first derived from layout R18,
+which sign-off run S3 timed at +15.8 ps at SS, with no margin for hold.
+Release 1.1 set the margins of global route and the ECO stage anew and gave
+hold a margin there, and release 1.2 set the global-route hold margin to 9 ps.
+The margins as built, with the reasons that ``flow/settings.tcl`` gives:
 
-==============  ======  =========================================================
-Stage           Margin  Reason
-==============  ======  =========================================================
-Placement       20 ps   Ideal clocks on Steiner wires, so the tree, the detours
-                        of routing and the hold buffers are still to come. R18
-                        placed at +50.6 ps and lost 35 ps by sign-off, and the
-                        later stages repair part of that.
-Clock tree      0 ps    R18 read 14 ps below sign-off after the tree, because
-                        global routing repairs again and the routed wires came
-                        out no slower than the estimates.
-Global route    0 ps    The layer RC on the guides read the worst paths of R18
-                        2% pessimistic, and the detours of detailed routing on
-                        a few crowded nets roughly cancel that.
-ECO             0 ps    The routed block is timed on its own extraction in every
-                        scene, and on R18 it agreed with sign-off within 2.0 ps
-                        for setup and 0.4 ps for hold at FF.
-==============  ======  =========================================================
+==============  ============  ===================================================
+Stage           Margin        Reason
+==============  ============  ===================================================
+Placement       20 ps setup   Ideal clocks on Steiner wires, so the tree, the
+                              detours of routing and the hold buffers are still
+                              to come. R18 placed at +50.6 ps and lost 35 ps by
+                              sign-off, and the later stages repair part of that.
+Clock tree      0 ps setup,   R18 read 14 ps below sign-off after the tree,
+                0 ps hold     because global routing repairs again. Hold is
+                              repaired again after global routing.
+Global route    10 ps setup,  The layer RC fitted to the worst paths' nets made
+                9 ps hold     the routed block read 11.3 ps (R25) and 8.3 ps (R26)
+                              under the stage's setup WNS. With the clock gates at
+                              the leaves the routed block read hold 6.8 ps (R29)
+                              and 3.0 ps (R30) under global route, so 9 ps keeps
+                              it met before the ECO stage.
+ECO             2 ps setup,   The routed block is timed on its own extraction and
+                7 ps hold     read setup 1.0 ps (R20) and 0.8 ps (R24) better than
+                              sign-off. Hold keeps 5 ps beyond the uncertainty for
+                              a chip-level analysis, and 2 ps for the flow reading
+                              hold better than sign-off.
+==============  ============  ===================================================
 
 RC correlation
 --------------

@@ -35,7 +35,7 @@ model = ["model/macros/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by location after global placement"
+reason = "the chains are stitched by location after global placement and put in the order of their clock leaves once the clock tree stands"
 
 # core reset: two plain flops, then the reset register
 [[crossing]]
