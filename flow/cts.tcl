@@ -260,10 +260,10 @@ global_connect
 # Scan chains by clock leaf
 # The chains were stitched by location before the tree stood, so one flop often shifted into a flop of
 # another leaf, whose clock path parted from its own high in the tree, and the scan path needed hold
-# buffers. Each chain keeps its flops, its length and its ends, and its flops are put in the order of
-# the leaf cells that clock them (tree buffers and gate copies): the leaves are walked in rows that
-# turn at the east end, as at placement, and the flops of one leaf shift one into the next. The chain
-# file is written again in the new order, for the shift check.
+# buffers. Each chain keeps its flops, its length and its scan ports, and its flops are put in the
+# order of the leaf cells that clock them (tree buffers and gate copies): the leaves are walked in rows
+# that turn at the east end, as at placement, and the flops of one leaf shift one into the next. The
+# chain file is written again in the new order, for the shift check.
 proc snake {items rows} {
   set items [lsort -integer -index 1 $items]
   set count [llength $items]
