@@ -8,9 +8,15 @@ DR rows come from the first version of the plan and the SR rows from a second
 review of the revised plan. The CR rows come from a review of the changes made
 during implementation (the moved reservations, the new split of S1 to S3, the
 third reset flop, the dirty unit's columns, and the committed copy with its
-wait states), held on the requirements and the changed plan alone. Every fix
-below is in the plan and the interface specification, no requirement was
-eased, and no row is open.
+wait states), held on the requirements and the changed plan alone. The KR
+rows record the changes to the clock tree in release 1.2 (the clock gates at
+the leaves, the scan chains in the order of their clock leaves and the hold
+margins), each with the failing case that caused it, and the faults that a
+review of the changed plan, held on the requirements and that plan alone,
+found in them (KR-05 to KR-09). Every fix below is in the plan and the
+interface specification, and no requirement was eased. KR-06 and KR-07 are
+met in layout R34 and described in the plan, and their fixes in the layout
+are left to a later release, as the README lists.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +329,104 @@ eased, and no row is open.
      - Both sections of the plan now match the interface specification and
        the RTL.
      - None needed (documents)
+   * - KR-01
+     - Each pipeline stage's clock gate had a tree of its own below it, and
+       the trees of successive stages parted near the root. On layout R27 the
+       register-to-register hold paths at FF parted a median 67.1 ps from the
+       root with 16.0 ps of skew as the hold check sees it, and the data
+       between registers took 8,546 hold buffers.
+     - serious
+     - Every clock gate is copied once for each cluster of at most 16 of its
+       registers within 15 um, each copy (``ICGx5``) stands at its cluster's
+       centre and drives it, and the tree takes the copies as leaves. On R34
+       the same paths part a median 118.9 ps from the root with 9.2 ps of
+       skew, and the data between registers takes 3,450 buffers.
+     - ``make hold-skew`` on the clock tree database, the stages' hold buffer
+       reports, and sign-off's slack and equivalence groups (S22)
+   * - KR-02
+     - With the gates copied, the scan chains, stitched by location and
+       grouped by gate at placement, crossed from one copy to the next every
+       few flops: the scan inputs took 958 hold buffers at the clock tree
+       stage (trial T3) against 690 on R27.
+     - minor
+     - Once the tree stands, each chain keeps its flops, its length and its
+       ends, and its flops are put in the order of the leaves that clock them.
+       The chain file is written again for the shift check. The scan inputs
+       then took 329 at the clock tree stage and 1,119 over the three stages,
+       against 2,436 on R27.
+     - Scan shift simulation through every chain on the routed netlist (CI and
+       ``make signoff``), and sign-off's bench and gate-level groups
+   * - KR-03
+     - Copies of the pipeline's gates alone (R32), or of the pipeline's and the
+       pass-through's (R33), left the other gates with trees of their own,
+       whose deeper branches set the balance of the whole tree: 3,920 and
+       4,386 hold buffers at the clock tree stage against 3,147 with every
+       gate copied.
+     - minor
+     - Every gate is copied.
+     - The clock tree stage's hold buffer report
+   * - KR-04
+     - Global route repaired hold to 13 ps, set on R26, where the routed block
+       read 11.1 ps worse at port registers clocked late. With the gates at
+       the leaves the routed block read 6.8 ps worse (R29), so the margin
+       padded ends that routing did not need.
+     - minor
+     - The global-route hold margin is 9 ps, which keeps the routed block met
+       before the ECO stage (3.1 ps worse on R34, +5.9 ps at FF).
+     - The routing and final stages' hold summaries, and the stage margins
+       check
+   * - KR-05
+     - A proof of R30's routed netlist against the synthesized one with
+       registers paired by name, which passes on the placed netlist in 4.5 s,
+       ends with no answer, because 1,435 gate copies have no partner.
+     - minor
+     - None needed. The project's equivalence check has proved both of its
+       steps (RTL to synthesized netlist, synthesized to routed) with
+       registers not paired one to one in every release, its job unchanged,
+       and it proves the routed netlist with the copies equal in that mode. The review's own
+       trace found every gated register behind a copy of its own gate.
+     - ``make equiv`` in CI, and sign-off's equivalence group (S22)
+   * - KR-06
+     - Halving leaves 253 copies with one register and 791 with four or
+       fewer, and a copy's delay runs from 14.9 ps (one register) to 22.4 ps
+       (sixteen) at FF. The three worst register-to-register hold paths of
+       R30's final stage (7.9 to 8.3 ps) launch behind copies of one or two
+       registers into registers 0.7 to 2.2 um away.
+     - minor
+     - The plan states the residual. Hold is met in R34. Copies sized by
+       their load (run R35, ``ICGx1`` up to four registers and ``ICGx2`` up to
+       eight) needed more hold buffers (3,429 and 3,949 at the clock tree and
+       global route, against 3,147 and 3,532), so a later layout is left to
+       merge clusters of few registers into their neighbours, which would
+       also need about 700 copies instead of 1,518.
+     - Sign-off's slack group (hold at FF in both modes)
+   * - KR-07
+     - In the full pass-through columns the legalizer places 148 of the 156
+       copies more than 2 um outside their clusters, at most 19.4 um, with a
+       register 24.6 um from its copy.
+     - minor
+     - The plan states it. The clock slew there (43.7 ps at SS, the block's
+       worst) and the port registers' distance from the mean (17.9 ps) stay
+       within their limits, and a later layout can reserve sites for the
+       copies in the columns.
+     - Sign-off's clocks group (clock slew and port registers)
+   * - KR-08
+     - The plan said each re-ordered chain keeps its ends, but 16 of the 17
+       chains start at another flop and 15 end at another, and the floorplan
+       check traces only the placed chains.
+     - minor
+     - The plan now says that a chain keeps its scan ports and their buffers.
+       The chains as handed off are those of the chain file that the clock
+       tree stage writes, and the shift simulation runs every chain of the
+       routed netlist through that file.
+     - Scan shift simulation through every chain (CI and ``make signoff``)
+   * - KR-09
+     - Placement times the gate enables with ideal clocks and read +37.9 ps,
+       while after the tree, before its repair, the copies' enables read down
+       to -52.5 ps, since a copy is clocked about 50 ps before its registers.
+     - minor
+     - None in this release. The clock tree stage repairs these paths (its
+       setup WNS is +13.4 ps on R34), and the stage margins check holds the
+       placement, clock tree and global-route readings within 20 ps of
+       sign-off.
+     - ``make stage-margins`` (S22)

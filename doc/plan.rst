@@ -448,8 +448,8 @@ fabric clock has a small tree of its own in the west strip.
 The clock gates stand at the leaves of the tree. Each of the 83 gates
 (one per lane and stage of the pipeline, and those of the pass-through
 columns and the dirty unit) is copied once for each cluster of at most 16 of
-its registers within 15 um, cut by halving the longer side, and each copy
-stands at the centre of its cluster and drives it directly. The copies take
+its registers within 15 um, cut by halving the longer side, and each copy is
+placed at the centre of its cluster and drives it directly. The copies take
 the gate's clock, enable and test enable, so every register is gated as
 before, and they are ``ICGx5`` cells, since an ``ICGx1`` gave over 130 ps of
 slew at 18 registers. The tree takes the copies as leaves beside the ungated
@@ -461,6 +461,16 @@ each, launch and capture clocks parted a median 67 ps (FF) from the root on
 the register-to-register hold paths, and in R30, with 1,518 copies, 119 ps.
 Every gate is copied, because a tree that also held gates with trees of
 their own below needed more hold buffers (runs R32 and R33 in the records).
+
+Two things still differ between neighbours. A copy's delay grows with its
+load, from 14.9 ps with one register to 22.4 ps with sixteen at FF, and the
+halving leaves 253 copies with one register and 791 with four or fewer, so
+the worst register-to-register hold paths of R30 launch behind copies of one
+or two registers. In the pass-through columns the rows are full, and the
+legalizer places 148 of the 156 copies more than 2 um outside their clusters
+(19.4 um at most). Both are met in R34 (design review KR-06 and KR-07), and a
+later layout can merge small clusters into their neighbours and reserve
+sites for the copies in the columns.
 
 Once the tree stands, the scan chains are put in the order of the leaves
 (tree buffers and gate copies) that clock their flops, so that a flop shifts
@@ -475,7 +485,8 @@ and they are stitched by location after the first global placement and put
 in the order of their clock leaves once the clock tree stands. The PDK's
 ``SDFH`` has only an inverting output, so a chain of odd length inverts its
 data. Once the tree stands, each chain keeps its flops, its length and its
-ends, and its flops are put in the order of the leaves that clock them, the
+scan ports with their buffers, and its flops are put in the order of the
+leaves that clock them (so its first and last flops can change), the
 leaves walked in rows as at placement, so that the flops of one leaf shift
 one into the next and the scan path between them needs no hold buffer. Clock
 gates are ``ICGx1`` cells in the netlist, and ``ICGx5`` cells with their copies

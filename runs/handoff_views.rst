@@ -212,6 +212,19 @@ hold arcs within 0.7 ps. The setup arcs are off at the same two ports, further t
 ``tw_ready`` by 14.1, 9.8 and 4.0 ps at SS, TT and FF, and ``ahb_hresetn`` by 8.9 and 5.2 ps at SS
 and TT, all pessimistic. Every other port is within 0.6 ps.
 
+The views on R34
+----------------
+
+``make handoff-checks`` on R34 (release 1.2's layout, whose ECO DEF ``e374c0d2`` the whole run S22
+rebuilt byte for byte) passes every check, the setup arcs of ``tw_ready`` and ``ahb_hresetn``
+among them. At every port and corner the views agree with the block within 1.0 ps: the worst
+difference is -0.96 ps in setup at SS (``tw_addr[175]``) and -0.61 ps in hold at SS
+(``tw_addr[113]``). At ``tw_ready`` the view's latest required time at SS is the block's to 0.001 ps
+(614.770 against 614.771 ps). Why the difference went was not traced. The stall, which
+``tw_ready`` reaches, now goes on to the enables of 1,518 gate copies, and repair rebuilt the logic
+in front of them, so the paths through the ``AND5`` and ``NOR2`` of the earlier cause may have
+changed. The pending row for the views is removed.
+
 Bad inputs
 ----------
 

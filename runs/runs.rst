@@ -50,6 +50,17 @@ S16     sign-off    5      +19.6      0.0       +6.3       n/a       0      n/a 
 S17     sign-off    5      +19.6      0.0       +6.3       n/a       0      73,846 / 104,008         n/a
 S18     release     5      n/a        n/a       n/a        n/a       0      n/a                      n/a
 S19     release     5      +19.6      0.0       +6.3       n/a       0      73,846 / 104,008         n/a
+R28     ECO         5      +15.3      0.0       +11.3      4         0      74,006 / 107,110         n/a
+R29     ECO         5      +22.6      0.0       +12.3      3         0      74,006 / 104,142         n/a
+R30     ECO         5      +15.9      0.0       +11.2      4         0      74,006 / 103,727         n/a
+R31     clock tree  5      +6.4       0.0       +3.0       n/a       n/a    74,006 / 99,938          n/a
+R32     global rt.  5      +6.7       0.0       +9.0       6         n/a    74,006 / 104,730         n/a
+R33     clock tree  5      +11.0      0.0       +5.4       n/a       n/a    74,006 / 101,244         n/a
+S20     sign-off    5      n/a        n/a       n/a        n/a       n/a    n/a                      n/a
+S21     sign-off    5      +19.0      0.0       +10.8      n/a       n/a    n/a                      n/a
+R34     ECO         5      +15.9      0.0       +11.2      4         0      74,006 / 103,727         n/a
+R35     global rt.  5      +6.9       0.0       +9.0       4         n/a    74,006 / 104,872         n/a
+R36     ECO         5      +21.3      0.0       +9.6       1         0      74,006 / 102,739         n/a
 ======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
@@ -88,10 +99,19 @@ had passed, and its DRC figure is that of its drc group. S19 is the release run 
 R27 rebuilt byte for byte once more: it ended in SIGNOFF PASS with 29 groups passed, its record
 group among them, every figure equal to S17's.
 
+R28 to R34 are the layouts of release 1.2, each built on R27's placement, and the trials T1 to T5 of
+the clock tree stage alone are in their record. R31 and R33 stopped after the clock tree stage, R32
+after global routing and R35 during routing. R35 and R36 followed the review of the changed plan
+(design review KR-06), and R36 was not released. R29's and R30's routers left 25 and 18 violations, which their ECO stages'
+calls closed; R34 routed clean before the ECO stage. S20 ran the power group alone on R27 rebuilt,
+for the shares of release 1.1's power, and S21 the slack and electrical groups on R34.
+
 Records:
 ``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,
 ``r01_r02_adder_cells.rst`` (R01, R02), ``r03_r06_lane_count.rst`` (R03 to R06),
 ``r07_placed_timing.rst`` (R07), ``r08_first_route.rst`` (R08, R09 and the first sign-off run S1) and
 ``handoff_views.rst`` (the checks of the hand-off views on R18, and the cause of their two
 pessimistic ports on S12's layout), ``r18_r19_closure.rst`` (R18 to R20 and S3 to S7),
-``s8_s13_whole_runs.rst`` (S8 to S13), ``r21_r27_release_1_1.rst`` (R21 to R27 and S14 to S19) and ``m01_mutant_bench.rst`` and ``m02_mutants.rst`` (the mutant runs).
+``s8_s13_whole_runs.rst`` (S8 to S13), ``r21_r27_release_1_1.rst`` (R21 to R27 and S14 to S19),
+``r28_r34_release_1_2.rst`` (T1 to T5, R28 to R34 and S20 onwards) and ``m01_mutant_bench.rst`` and
+``m02_mutants.rst`` (the mutant runs).
