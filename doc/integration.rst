@@ -26,17 +26,16 @@ File               Contents
 =================  ====================================================================
 
 Each generated table names the layout and sign-off run it comes from. The tables of hold buffers,
-cells and the RC correlation come from layout R27, the ECO stage of release 1.1, and the tables of
-power, clocks and margins from R27 and its whole sign-off run S17, which ended in SIGNOFF PASS. The
-release run S19 on R27 rebuilt byte for byte also ended in SIGNOFF PASS, with every recorded figure
-unchanged. The block is still not counted as signed off, because one path of the RC correlation misses the
+cells and the RC correlation come from layout R34, the ECO stage of release 1.2, and the tables of
+power, clocks and margins from R34 and its whole sign-off run S22, which ended in SIGNOFF PASS. The
+block is still not counted as signed off, because two paths of the RC correlation miss the
 specification's target.
 
-The timing views agree with the routed block within 0.7 ps at every port but two. At ``tw_ready``
-and ``ahb_hresetn`` their setup arcs ask up to 14.1 ps more than the block needs on R27 (9.2 ps on
-R20), which errs on the safe side for the chip. The cause is given in the run record Checks of the hand-off views on layout
-R18, under Cause of the two pessimistic ports. ``core_rst_n`` carries clocked setup and hold arcs
-in the views, and the chip must treat it as asynchronous at the block's pin.
+The timing views agree with the routed block within 1.0 ps at every port and corner on R34
+(``make handoff-checks``). On release 1.1's layout R27 their setup arcs at ``tw_ready`` and
+``ahb_hresetn`` asked up to 14.1 ps more than the block needed, for the cause that the run record
+Checks of the hand-off views on layout R18 gives. ``core_rst_n`` carries clocked setup and hold
+arcs in the views, and the chip must treat it as asynchronous at the block's pin.
 
 Outline
 =======
@@ -228,8 +227,8 @@ minimum delay in ``constraints/func.sdc`` says so.
 The block keeps a hold margin for a chip-level analysis that times it flat with its neighbours,
 where clock arrivals and parasitics at the block's edge can differ from the block's own, and where
 hold inside a block has read 4 to 6 ps worse than the block alone. The ECO stage repairs hold at FF
-to 7 ps in both modes. Sign-off run S17 read +6.3 ps at FF in both modes on R27, the layout of
-release 1.1, so the flow read hold 2.3 ps better than sign-off there. The SRAMs' inputs, whose timing view is
+to 7 ps in both modes. Sign-off run S22 read +10.8 ps at FF in both modes on R34, the layout of
+release 1.2, where the ECO stage read +11.2 ps. The SRAMs' inputs, whose timing view is
 typical only and derated by 10%, get the same margin. Such an analysis should still check hold
 inside the block again.
 
@@ -246,10 +245,10 @@ ones that count.
 .. include:: tables/power.rst
 
 The SRAM macros make most of the power, and their power is only what their views and the sign-off
-configuration state, so power and drop are estimates. At 328.0 mW and 0.7 V the block draws about
-469 mA (sign-off run S17).
+configuration state, so power and drop are estimates. At 331.0 mW and 0.7 V the block draws about
+473 mA (sign-off run S22).
 
-In sign-off run S17 the block used 64% of the 3% on VDD, at the middle part of the replay buffer,
+In sign-off run S22 the block used 64% of the 3% on VDD, at the middle part of the replay buffer,
 and 76% on VSS, at a dirty-mask bank of the east column. In a hierarchy the drops of the levels add,
 because the block's figure is measured from its M9 straps as if they were ideal. A chip that holds
 its cells to 3% must therefore either feed the M9 straps with almost no drop of its own, or give the
@@ -259,7 +258,9 @@ Scan
 ====
 
 Every flop of the block except the synchronizers' flops is a scan flop on one of 17 chains, stitched
-by location after the first global placement. The SRAMs are not scanned. Chains 0 to 15 run on
+by location after the first global placement and put in the order of their clock leaves once the
+clock tree stands, so the chains' first and last flops are those of the final layout's chain file.
+The SRAMs are not scanned. Chains 0 to 15 run on
 ``core_clk`` and chain 16 on ``ahb_hclk``, and all their ports are on the west edge (see Pins). The
 PDK's scan flop has only an inverting output, so a chain of odd length inverts its data.
 

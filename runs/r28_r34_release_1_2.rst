@@ -222,3 +222,105 @@ buffers (3,267, 3,014 and 753 by stage) of 484.9 um2. Its ECO stage read setup +
 power,slack -j 1`` in its own folder) read 329.73 mW, setup +23.8 ps and hold +9.5 ps. R36 came
 after S22 had started on R34, and a whole run and a release run on it did not fit in the session, so
 release 1.2 is R34, and R36's change is left to the next release.
+
+S22: the recording whole run of release 1.2
+-------------------------------------------
+
+S22 is ``make signoff`` at commit ``1017d46`` on a fresh clone with an empty build folder, started at
+16:12 with a dry run of CI beside it for its first 15 minutes. The flow rebuilt R34 by 16:24; its
+routed DEF (``987ade09``) and ECO DEF (``e374c0d2``) are R34's byte for byte. The sign-off command
+ran from 16:24 to 18:02 (5,894 s) and ended in SIGNOFF PASS::
+
+   PASS  equiv        6 of 6 items passed, 323 s
+   PASS  rtl          6 of 6 items passed, 718 s
+   PASS  slack        36 of 36 items passed, 1032 s
+   PASS  power        4 of 4 items passed, 1058 s
+   PASS  bench        16 of 16 items passed, 1179 s
+   PASS  ir           2 of 2 items passed, 1520 s
+   PASS  gatesim      24 of 24 items passed, 2343 s
+   PASS  drc          3 of 3 items passed, 2453 s
+   PASS  mutants      2 of 2 items passed, 2650 s
+   PASS  exceptions   3 of 3 items passed, 5889 s
+   PASS  clocks       16 of 16 items passed, 5889 s
+   PASS  constrained  19 of 19 items passed, 5889 s
+   PASS  sdc          21 of 21 items passed, 5894 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vpt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(lock, size, placement, structure, grid, design, crossings, lvs, parasitics, electrical, corners,
+macros, coverage, routing and goals passed too.) The equivalence, structure and gate-level groups
+passed with the 1,435 gate copies. The mutants group passed with the survivors 10 and 16 that
+``m02_mutants.rst`` lists. ``--record`` rewrote ``runs/signoff.csv``.
+
+S22's figures against S17's (release 1.1):
+
+=================================================  ==================  ==================
+Figure                                             S17 (R27)           S22 (R34)
+=================================================  ==================  ==================
+setup, func, SS / TT / FF (ps)                     +19.6 / +100.5 /    +19.0 / +103.5 /
+                                                   +145.2              +146.4
+setup, shift, SS / TT / FF (ps)                    +462.5 / +543.4 /   +457.0 / +545.6 /
+                                                   +587.1              +591.5
+hold, both modes, SS / TT / FF (ps)                +32.6 / +19.5 /     +27.0 / +18.3 /
+                                                   +6.3                +10.8
+power on the workload, TT (mW)                     328.0               331.0
+of it the SRAM macros, the clock tree (mW)         276.8, 13.3 (S20)   276.8, 17.0
+static drop, VDD / VSS (%)                         1.91 / 2.29         1.91 / 2.29
+clock skew at the registers (ps)                   43.2                34.6
+port registers off the mean arrival, SS (ps)       26.1                16.8 (limit 35.7)
+clock slew, TT (ps)                                36.8                31.9 (limit 60)
+standard-cell area (um2)                           14,859.3            14,715.3
+cells of the netlist handed off                    104,008             96,450
+wire length (m)                                    1.166               1.148
+timed endpoints, exceptions, excepted endpoints    111,917, 13, 2,486  116,222, 13, 2,486
+=================================================  ==================  ==================
+
+The timed endpoints grew by the enables of the gate copies. ``scripts/power_shares.py`` on the power
+groups' per-instance tables (S20 for R27, S22 for R34), in mW:
+
+==================  ===================  ===================
+Class               R27 (S20)            R34 (S22)
+==================  ===================  ===================
+clock gates         83, 0.14             1,518, 3.91
+clock buffers       1,670, 13.17         745, 13.08
+hold buffers        15,856, 1.49 (2.9%)  7,599, 0.84 (1.6%)
+other cells         36.42                36.36
+standard cells      51.21                54.20
+all, as stated      328.05               331.03
+==================  ===================  ===================
+
+The class counts cells by name and kind, and holds 377 (R27) and 101 (R34) more hold buffers than
+the stage reports count. Where they come from was not traced.
+The hold buffers' power fell by 0.65 mW, and the gate copies, each clocked every cycle, added
+3.77 mW, so the standard cells draw 3.0 mW (5.8%) more than in release 1.1. R36's merged clusters
+(907 copies) read 52.89 mW, 1.31 mW less than R34.
+
+The project's own checks beside S22::
+
+   scan_shift: all 17 chains shift at their length and polarity
+   four_state: no control output unknown after either reset (RTL and gates)
+   Vt share                    cells 96450, vt_LVT 96423 100.0%, vt_SLVT 0 0.0%
+   floorplan check             0 checks failed (die 246.94 x 154.44 um, utilization 60.0%, 67.2% with taps)
+   constraints, func and shift PASS
+   early sign-off, final DEF   SIGNOFF PARTIAL, exceptions, constrained and sdc passed in 468 s
+   rc_correlation: FAIL        mean absolute error 1.54%, worst -13.49% (column_mask[30] to hand_mask[30])
+   stage_margins: PASS         placement -1.1, clock tree -5.6, global route -10.3 ps from sign-off's +19.0 ps
+
+``make signoff`` exited with status 2, on the RC correlation alone, as ``signoff/pending`` lists.
+The whole target took 1 hour 53 minutes. ``make doc-tables TABLE_RUN=R34 TABLE_SIGNOFF_RUN=S22`` on
+S22's build regenerated the tables of the flow data and the integration notes.
+
+The RC correlation on the new layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On R34 the mean error is +1.16%, the mean absolute error 1.54%, and two of the 2,000 paths fall
+beyond -10%, both at the crowded end where the estimate reads low: ``u_dirty.u_scan.column_mask[30]``
+to ``hand_mask[30]`` (-13.49%, 462.8 ps extracted and 400.4 ps estimated), which runs from the west
+dirty channel (x = 34.7 um) across the block to the east strip (x = 217.2 um), and
+``u_pass_through.g_slice[6].west_data[44]`` to ``scan_out[11]`` (-10.58%, 166.6 and 148.9 ps) in the
+west strip. The one attempt at the routing density there cut global route's capacity on M2 to M7
+in the two channels between the dirty banks' columns (x = 24.6 to 38.6 um and 208.2 to 222.3 um,
+found from the macros), by 0.3 and then by 0.1 of it. Global route then overflowed by 4,336 and
+4,824 (R34: 4), since the pass-through bus must cross both channels on M4 and M6, and the attempt
+was stopped there. The pending row now gives R34's figures. ``make handoff-checks`` on R34 passed
+every check, and the views' row was removed (``runs/handoff_views.rst``).
