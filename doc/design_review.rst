@@ -396,9 +396,11 @@ are left to a later release, as the README lists.
      - The plan states the residual. Hold is met in R34. Copies sized by
        their load (run R35, ``ICGx1`` up to four registers and ``ICGx2`` up to
        eight) needed more hold buffers (3,429 and 3,949 at the clock tree and
-       global route, against 3,147 and 3,532), so a later layout is left to
-       merge clusters of few registers into their neighbours, which would
-       also need about 700 copies instead of 1,518.
+       global route, against 3,147 and 3,532). Joining each cluster of fewer
+       than eight registers to the nearest of its gate within 16 registers
+       and 20 um (run R36) needed 907 copies, 7,034 hold buffers and 1.3 mW
+       less than R34. It came after the whole run on R34 had started and is
+       left to the next release.
      - Sign-off's slack group (hold at FF in both modes)
    * - KR-07
      - In the full pass-through columns the legalizer places 148 of the 156

@@ -42,16 +42,17 @@ proc center {object} {
 }
 
 # Clock gates as leaves
-# Each pipeline stage has one clock gate per lane, whose 150 to 210 registers spread over up to 120 by
-# 130 um (lane 4's S0 to S3), and placement put each gate beside its enable logic, not its registers.
-# The tree of R27 therefore reached the gates 176 ps (SS) before their last registers, built a tree of
-# its own below each gate, and launch and capture clocks of successive stages parted a median 40.9 ps
-# (FF) from the root, where the derates and the skew between two gate trees cost about 20 ps. Each gate
-# is copied for every cluster of its registers, cut by halving the longer side until each holds at
-# most the leaf fanout within the span, and each copy stands at its cluster's centre. The tree takes
-# the copies as leaves beside the ungated registers, so that neighbouring registers of successive
-# stages share the tree down to its last buffer and differ only in their gates. Each copy takes the
-# gate's clock, enable and test enable, so every register is gated as before.
+# Each pipeline stage has one clock gate per lane, whose 147 to 209 registers spread over up to 120
+# by 130 um (lane 4's S0 to S3), and placement put each gate beside its enable logic, not its
+# registers. The tree of R27 therefore reached the gates 176 ps (SS) before their last registers and
+# built a tree of its own below each gate. On the register-to-register paths that needed hold
+# buffers the launch and capture clocks parted a median 40.9 ps (FF) from the root, where the
+# derates and the skew between two gate trees cost about 20 ps (make hold-skew). Each gate is copied
+# for every cluster of its registers, cut by halving the longer side until each holds at most the
+# leaf fanout within the span, and each copy is placed at its cluster's centre. The tree takes the
+# copies as leaves beside the ungated registers, so that neighbouring registers of successive stages
+# share the tree down to its last buffer. Each copy takes the gate's clock, enable and test enable,
+# so every register is gated as before.
 proc split_sinks {sinks size span} {
   set count [llength $sinks]
   set xs [lmap sink $sinks {lindex $sink 0}]
