@@ -322,5 +322,13 @@ west strip. The one attempt at the routing density there cut global route's capa
 in the two channels between the dirty banks' columns (x = 24.6 to 38.6 um and 208.2 to 222.3 um,
 found from the macros), by 0.3 and then by 0.1 of it. Global route then overflowed by 4,336 and
 4,824 (R34: 4), since the pass-through bus must cross both channels on M4 and M6, and the attempt
-was stopped there. The pending row now gives R34's figures. ``make handoff-checks`` on R34 passed
+was stopped there. The pending row now gives R34's figures.
+
+``make rc-correlation`` on R30's build (whose route had 18 violations, so its extraction is marked
+faulty) gave the same two paths (-13.54% at worst, mean absolute 1.55%). On R36's build it passed:
+mean absolute error 1.51%, worst path +8.49% (``pt_in_valid`` to a copy's enable in the west
+strip), none over 10%. R34's two failing paths are not among R36's 2,000 worst, and R36's most
+negative path reads -6.17% (in the dirty scan). Why the crowded end moved was not traced, and one
+passing layout does not show that the window holds, but it is one more reason to take R36's change
+in the next release. ``make handoff-checks`` on R34 passed
 every check, and the views' row was removed (``runs/handoff_views.rst``).

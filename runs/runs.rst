@@ -61,6 +61,7 @@ S21     sign-off    5      +19.0      0.0       +10.8      n/a       n/a    n/a 
 R34     ECO         5      +15.9      0.0       +11.2      4         0      74,006 / 103,727         n/a
 R35     global rt.  5      +6.9       0.0       +9.0       4         n/a    74,006 / 104,872         n/a
 R36     ECO         5      +21.3      0.0       +9.6       1         0      74,006 / 102,739         n/a
+S22     sign-off    5      +19.0      0.0       +10.8      n/a       0      73,846 / 96,450          n/a
 ======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
@@ -104,7 +105,10 @@ the clock tree stage alone are in their record. R31 and R33 stopped after the cl
 after global routing and R35 during routing. R35 and R36 followed the review of the changed plan
 (design review KR-06), and R36 was not released. R29's and R30's routers left 25 and 18 violations, which their ECO stages'
 calls closed; R34 routed clean before the ECO stage. S20 ran the power group alone on R27 rebuilt,
-for the shares of release 1.1's power, and S21 the slack and electrical groups on R34.
+for the shares of release 1.1's power, and S21 the slack and electrical groups on R34. S22 is
+``make signoff`` on a clean checkout of ``1017d46`` (release 1.2), its layout R34 rebuilt byte for
+byte; it ended in SIGNOFF PASS and wrote ``runs/signoff.csv``, and its cell count is that of the
+netlist handed off.
 
 Records:
 ``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,
