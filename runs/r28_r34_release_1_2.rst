@@ -332,3 +332,34 @@ negative path reads -6.17% (in the dirty scan). Why the crowded end moved was no
 passing layout does not show that the window holds, but it is one more reason to take R36's change
 in the next release. ``make handoff-checks`` on R34 passed
 every check, and the views' row was removed (``runs/handoff_views.rst``).
+
+S23: the release run of release 1.2
+-----------------------------------
+
+S23 is ``signoff run signoff/vpt.toml --release -j 4 --out build/signoff/release`` on a fresh clone
+of commit ``68573c4`` (S22's ``runs/signoff.csv`` and records), after ``make eco`` had rebuilt R34
+from 18:05 to 18:16 with an empty build folder; its routed DEF (``987ade09``) and ECO DEF
+(``e374c0d2``) are S22's byte for byte. A dry run of CI ran beside its flow and the first five minutes of its sign-off. The
+sign-off command ran from 18:16 to 19:53 (5,809 s) and ended in SIGNOFF PASS with 29 groups passed::
+
+   PASS  slack        36 of 36 items passed, 694 s
+   PASS  bench        16 of 16 items passed, 667 s
+   PASS  gatesim      24 of 24 items passed, 2292 s
+   PASS  drc          3 of 3 items passed, 2358 s
+   PASS  mutants      2 of 2 items passed, 2569 s
+   PASS  exceptions   3 of 3 items passed, 5804 s
+   PASS  clocks       16 of 16 items passed, 5806 s
+   PASS  constrained  19 of 19 items passed, 5806 s
+   PASS  sdc          21 of 21 items passed, 5809 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(lock, size, placement, structure, grid, design, crossings, lvs, rtl, equiv, macros, parasitics,
+electrical, corners, coverage, power, ir and routing passed too.) The report marks it as a release
+run with nothing left out. The record group compared the run's figures with ``runs/signoff.csv``
+as S22 wrote it: no figure was missing on either side, and each of the 17 figures equals the
+recorded one within the tolerance that the report gives.
+
+Not run in this release: a whole run and a release run on R36, and the RC correlation on R28 and
+R29 (R29's build was later reused, and R28's was overwritten by R29).

@@ -62,6 +62,7 @@ R34     ECO         5      +15.9      0.0       +11.2      4         0      74,0
 R35     global rt.  5      +6.9       0.0       +9.0       4         n/a    74,006 / 104,872         n/a
 R36     ECO         5      +21.3      0.0       +9.6       1         0      74,006 / 102,739         n/a
 S22     sign-off    5      +19.0      0.0       +10.8      n/a       0      73,846 / 96,450          n/a
+S23     release     5      +19.0      0.0       +10.8      n/a       0      73,846 / 96,450          n/a
 ======  ==========  =====  =========  ========  =========  ========  =====  =======================  ==========
 
 R08 ran on a working copy of the RTL between commits 441937e and b04bfc2, with the pass-through's
@@ -108,7 +109,9 @@ calls closed; R34 routed clean before the ECO stage. S20 ran the power group alo
 for the shares of release 1.1's power, and S21 the slack and electrical groups on R34. S22 is
 ``make signoff`` on a clean checkout of ``1017d46`` (release 1.2), its layout R34 rebuilt byte for
 byte; it ended in SIGNOFF PASS and wrote ``runs/signoff.csv``, and its cell count is that of the
-netlist handed off.
+netlist handed off. S23 is the release run on a fresh clone of ``68573c4`` (S22's record), R34
+rebuilt byte for byte: it ended in SIGNOFF PASS with 29 groups passed, every recorded figure equal
+to S22's.
 
 Records:
 ``r10_r17_clean_route.rst`` (R10 to R17, the trials between them and S2), ``outline.rst``,

@@ -12,8 +12,9 @@ register group from copies of its clock gate that stand at the leaves of the clo
 scan chains in the order of their clock leaves. It needs 7,498 hold buffers (508.9 um2) where
 release 1.1 needed 15,479 (1,014.1 um2), with more hold margin at FF (+10.8 ps against +6.3 ps).
 Its whole sign-off run S22, made by `make signoff` from a clean checkout, ended in SIGNOFF PASS
-with 28 groups passed and wrote `runs/signoff.csv`, and the release run S23 on the same layout was
-started after it; its verdict is not yet recorded. The specification's RC correlation target is
+with 28 groups passed and wrote `runs/signoff.csv`, and the release run S23 that followed it on
+the same layout ended in SIGNOFF PASS with 29 groups passed, its figures equal to the record. The
+specification's RC correlation target is
 still missed on two of its 2,000 paths, so `make signoff` fails on that check and the block is not
 counted as signed off.
 
@@ -101,7 +102,7 @@ signoff` made from a clean checkout of that commit, unless a row says otherwise.
 | stage margins | each stage within 20 ps of sign-off | placement -1.1, clock tree -5.6, global route -10.3 ps | `make stage-margins` in S22 |
 | hand-off views | each within 2 ps of the block | every port within 1.0 ps | `make handoff-checks` on R34 |
 | sign-off | SIGNOFF PASS in one whole run | SIGNOFF PASS, 28 groups passed | S22 |
-| release bars | nothing open | not yet recorded | S23 |
+| release bars | nothing open | SIGNOFF PASS, 29 groups passed, the 17 recorded figures equal | S23 |
 
 ## Release 1.2 against release 1.1
 
@@ -143,8 +144,9 @@ record written rather than compared), and `--record` wrote its figures to `runs/
 Beside it the scan shift through all 17 chains, the four-state runs, the SLVT share, the floorplan
 check, the constraint checks and the early run on the final DEF passed, and `make stage-margins`
 passed after it; `make signoff` exited with status 2 on the RC correlation, as listed below. The
-release run S23, on a fresh build of `68573c4` (S22's record) whose DEFs are S22's byte for byte, was
-still running when this was written.
+release run S23, `signoff run signoff/vpt.toml --release` on a fresh build of `68573c4` (S22's
+record) whose DEFs are S22's byte for byte, ended in SIGNOFF PASS with 29 groups passed: its record
+group found each of the 17 figures of `runs/signoff.csv` unchanged.
 
 What stays open is in `signoff/pending`, with its figure and cause:
 
@@ -216,4 +218,5 @@ Release 1.2 is commit `1017d46`, layout R34. Later commits change documents, rec
 of the clock tree stage. Its recording whole run S22 (`make signoff` at `1017d46`) ended in SIGNOFF
 PASS and wrote `runs/signoff.csv`, committed with its record in `68573c4`. The release run S23,
 `signoff run signoff/vpt.toml --release -j 4 --out build/signoff/release` on a fresh build of
-`68573c4`, was still running when this was written.
+`68573c4` (R34 rebuilt byte for byte), ended in SIGNOFF PASS with 29 groups passed, and its record
+group found each figure of `runs/signoff.csv` unchanged.
