@@ -116,9 +116,10 @@ both, shift     same ports           10 ns     300 ps, 8 ps   Scan shift and cap
 
 The two functional clocks are asynchronous to each other. Every path between them passes a two-flop
 synchronizer or carries data that a synchronized request qualifies, and each is bounded to one core
-period with hold dropped, so the chip level needs no relation between the two clocks. The core clock
-pin is near the middle of the north edge and drives a balanced tree, and the fabric clock drives a
-small tree in the west strip.
+period with hold dropped. The fabric reset's delayed clear needs 714 ps plus three core periods to
+be less than four fabric periods, so with the fabric at 800 MHz the core clock must be above 700
+MHz. The core clock pin is near the middle of the north edge and drives a balanced tree, and the
+fabric clock drives a small tree in the west strip.
 
 The next table gives the clock arrival at the registers and at the SRAMs' clock pins, from the
 block's clock pin, at each corner. ``scripts/clock_figures.tcl`` times it on the final database and
@@ -149,9 +150,9 @@ Ports              Core reset alone                                  Fabric rese
 ``rq_ready``,      Low in every clock in which the core is in        Go on as before. A commit that the
 ``l2_fill_ready``  reset, from a flop of their own, and then         core has not yet captured is
                    through the 256-clock init sweep and the reload   dropped, and the input reopens with
-                   of the committed set. ``l2_fill_ready`` then      the old set.
-                   rises, and ``rq_ready`` with it if the committed
-                   ``enable`` is 1.
+                   of the committed set. ``rq_ready`` then rises if  the old set.
+                   the committed ``enable`` is 1, and
+                   ``l2_fill_ready`` one clock after it.
 ``tw_valid``,      Fall as the reset starts, which abandons any      Go on as before
 ``l2_req_valid``,  transfer in progress and any dirty scan.
 ``ds_valid``       ``ds_valid`` stays low through the init sweep.

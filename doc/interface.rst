@@ -316,11 +316,11 @@ high on the transfer edge. Lanes that are low may rise while a transfer is
 waiting, and they join it. Lane order is arrival order inside a transfer, so
 lane 0 is the oldest quad.
 
-No ready of the block depends combinationally on a valid. ``rq_ready``
-comes from a register, and ``l2_fill_ready`` is low in reset and while a fill
-cannot be written. The block accepts ``tw_ready``, ``l2_req_ready`` and
-``ds_ready`` with any timing, including a combinational path from the valid
-on the far side.
+No ready of the block depends combinationally on a valid. ``rq_ready`` comes
+from a register, and ``l2_fill_ready`` is low in reset, after it until the
+input first opens, and while a fill cannot be written. The block accepts
+``tw_ready``, ``l2_req_ready`` and ``ds_ready`` with any timing, including a
+combinational path from the valid on the far side.
 
 Translation
 ===========
@@ -459,9 +459,9 @@ Output, order and rates
 Quads to one virtual page leave in the order they were accepted, and inside
 one transfer a lower lane was accepted first. When two quads of one page leave
 in the same transfer, the older one is on the lower lane. Quads to other pages
-may leave in any order, so a hit can pass a miss. A quad may leave on any
-lane, because replayed quads take whatever lanes are free, and a lane carries
-at most one quad per transfer.
+may leave in any order, so a hit can pass a miss. A quad that joined no miss
+entry leaves on its own lane, and a replayed quad takes any free lane. A lane
+carries at most one quad per transfer.
 
 A quad whose translation is not resident leaves nowhere and sets no mark. It
 is counted in ``CNT_DROPS``.
@@ -471,14 +471,19 @@ Rate                              Value
 ================================  ==========================================
 Hit latency                       At most 10 clocks from the accept edge to
                                   the leave edge, for a hit without a bank
-                                  conflict and with ``tw_ready`` high
+                                  conflict, with ``tw_ready`` high and with
+                                  at most two pages of a transfer in each
+                                  column of dirty banks
 Hit throughput                    One quad per lane per clock while every
                                   lookup hits, no two pages of a transfer
-                                  share a bank and ``tw_ready`` is high
-Streaming page after its fill     At least 80 quads per 100 lane-clocks over
-                                  the 512 clocks after the fill is accepted
-L2 requests                       At most one per clock
-Fills                             At most one per clock
+                                  share a bank and ``tw_ready`` is high,
+                                  with at most two pages of a transfer in
+                                  each column of dirty banks
+Streaming page after its fill     At least 80 quads accepted per 100
+                                  lane-clocks over the 512 clocks after the
+                                  fill is accepted
+L2 requests                       At most one every two clocks
+Fills                             At most one every two clocks
 Dirty scan beats                  At most one per clock
 Dirty marks                       Full rate while the pages of the output
                                   transfers repeat, as rasterized traffic
@@ -492,13 +497,14 @@ the following transfers for *k* - 1 clocks. A fill takes one clock of its
 bank, and a lookup to that bank waits for it.
 
 A streaming page is one that every lane keeps offering after its first miss.
-Its quads that arrive before the fill join the miss entry, at most 64 of them
-in the replay buffer, and the input stalls once that buffer is full. After the
-fill no more quads join, and the next lookup of the page waits until the
-joined quads have left, one a clock. The wait is therefore at most 64 clocks
-plus about ten of pipeline, and (512 - 75) / 512 = 85% of a 512-clock window
-is left for hits. The testbench figure ``hot_page_throughput_pct`` measures the
-row above, with every lane offering the page and ``tw_ready`` high.
+Its quads whose lookup comes before the fill is written join the miss entry,
+at most 64 of them in the replay buffer, and the input stalls once that buffer
+is full. After the fill no more quads join, and the next lookup of the page
+waits until the joined quads have left, one a clock. The wait is therefore at
+most 64 clocks plus about ten of pipeline, and (512 - 75) / 512 = 85% of a
+512-clock window is left for hits. The testbench figure
+``hot_page_throughput_pct`` measures the row above, with every lane offering
+the page and ``tw_ready`` high.
 
 Marks go to the dirty banks in two columns, banks 0 to 7 (``ppage[3]`` = 0)
 and banks 8 to 15. Each column takes the marks of two physical pages a clock,
@@ -514,7 +520,7 @@ transfer, so it runs at full rate.
 
 A replayed quad takes a free lane of the next output transfer. If no lane has
 been free for four clocks, the front of the pipeline stalls one clock to make
-one, so replays cannot be starved by hits.
+one, so replays cannot be starved by hits. Their rate beyond that is free.
 
 The testbench reports ``hit_throughput_pct`` (quads accepted per 100 lane-clocks
 in a window of rasterized hits with every lane offering a quad each clock, no
@@ -526,14 +532,14 @@ Misses and fills
 ================
 
 A miss allocates one of 16 miss entries and sends one L2 request with the
-entry index as its id. Other quads of the same page that arrive before the
-fill join the same entry, so there is at most one live entry, and at most one
-outstanding request, per virtual page. The joined quads wait in a 64-quad
-replay buffer and leave in arrival order once the fill is written. The entry
-keeps the filled translation, and every quad that joined it, and any lookup
-that waited on it, takes ``ppage`` and ``resident`` from the entry and not
-from the bank word. The entry is freed after the last of them has left or
-been dropped, and only then can its id be sent again.
+entry index as its id. Other quads of the same page whose lookup comes before
+the fill is written join the same entry, so there is at most one live entry,
+and at most one outstanding request, per virtual page. The joined quads wait
+in a 64-quad replay buffer and leave in arrival order once the fill is
+written. The entry keeps the filled translation, and every quad that joined
+it, and any lookup that waited on it, takes ``ppage`` and ``resident`` from
+the entry and not from the bank word. The entry is freed after the last of
+them has left or been dropped, and only then can its id be sent again.
 
 A fill whose ``l2_fill_id`` names no entry waiting for its fill is an
 unexpected fill. It is accepted, changes nothing and is counted in
@@ -625,7 +631,8 @@ Access "s" marks a staged register and "c" a counter copy. *w* is the view,
 =====  =====================  ============================================
 Bit    Name                   Set while
 =====  =====================  ============================================
-0      commit busy            a commit handshake is not back to idle
+0      commit busy            a commit handshake, or the reload after a
+                              core reset, is not back to idle
 1      command busy           a command waits in the fabric or its
                               handshake is not back to idle
 2      snapshot busy          a snapshot waits in the fabric or its
@@ -759,8 +766,9 @@ merging buffers, and clears the counters. ``tw_valid``, ``l2_req_valid`` and
 scan in progress is abandoned. After the reset the core spends 256 clocks
 writing every page-entry word invalid and every dirty mask zero. It then asks
 the fabric for the committed copy, not the staging copy, captures it and
-raises ``l2_fill_ready``, together with ``rq_ready`` if the committed
-``enable`` is 1. ``STATUS`` bit 3 then rises. The pass-through goes on
+raises ``rq_ready`` if the committed ``enable`` is 1. ``l2_fill_ready`` rises
+one clock after ``rq_ready`` first does, so it stays low while the committed
+``enable`` is 0. ``STATUS`` bit 3 then rises. The pass-through goes on
 untouched throughout.
 
 The first quad after a core reset is taken in the first clock ``rq_ready`` is
@@ -769,10 +777,10 @@ address use the committed set. A fill taken in the first clock
 ``l2_fill_ready`` is high is counted as unexpected, because no request has
 been sent since the reset. A scan right after the reset sends the single zero
 beat. A commit written during the core reset has already updated the committed
-copy, so the core takes the new set with its reload. A write to ``COMMAND``
-or ``SNAPSHOT`` during the core reset or the init sweep completes without
-wait states and is carried out once the core runs (see Commit, commands and
-snapshot).
+copy, so the core takes the new set with its reload. Until the reload it may
+count as in flight. A write to ``COMMAND`` or ``SNAPSHOT`` during the core
+reset or the init sweep completes without wait states and is carried out once
+the core runs (see Commit, commands and snapshot).
 
 A command, snapshot or commit that the fabric has already sent when the core
 reset starts is ended as soon as the fabric sees the reset, up to three
@@ -820,9 +828,10 @@ next snapshot.
 The core ignores the handshakes while the fabric is in reset, and the fabric
 ignores them while the core is in reset. A commit that the core has not yet
 captured when it sees the fabric reset is dropped, and the core keeps its set
-and reopens its input. It sees the reset within three core clocks, well inside
-the four fabric clocks before the clear. A core that leaves reset while the
-fabric is in reset waits for the fabric before its reload.
+and reopens its input. The fabric reset's delayed clear needs 714 ps plus
+three core periods to be less than four fabric periods, so with the fabric at
+800 MHz the core clock must be above 700 MHz. A core that leaves reset while
+the fabric is in reset waits for the fabric before its reload.
 
 Scan
 ====

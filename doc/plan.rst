@@ -154,7 +154,8 @@ pages, one word of all sixteen banks at a time. A word takes five clocks
 mask, because the pick and the send take turns so that the send's decision
 never reaches the far column in the clock it is made. A mark can therefore
 never meet the scan's clear on a word, and the banks need no merged
-mark-and-clear write. An empty scan takes 643 clocks.
+mark-and-clear write. An empty scan takes 643 clocks, from the edge after the
+drain ends to the edge that takes its beat.
 
 Registers and crossings
 =======================
